@@ -1,0 +1,126 @@
+Design review findings
+======================
+
+The plan was reviewed against the requirements before any RTL was written, by
+working concrete cases through it. A second set of cases (S1 to S5) was found
+later by reading the plan and the requirements. Each finding changed the
+specification, and each has the test or run that covers it. A bench run is
+named by its ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Code 0 changes to 16 and the next dwell starts at symbol 100. The
+       generator could only restore the old code's state or step one chip a
+       cycle, so up to 25 pairs were despread with the wrong phase.
+     - high
+     - A second x register prepares the new code's start state, a 256-chip
+       jump network follows the processed-symbol index, and the code applies
+       at the first dwell start after it is ready (``STATUS.code_pending``).
+     - run ``rewrite``
+   * - R2
+     - A frame of 38,400 chips is no multiple of 1,024, so a frame-aligned
+       buffer address reads stale chips at symbol 149. Pair parity and code
+       restart taken from the arriving count pair the wrong symbols and cancel
+       antenna 2.
+     - high
+     - Free-running buffer pointer, processed-symbol index for code restart
+       and parity, no dwell before the first strobe, defined realignment.
+     - runs ``frames`` and ``strobe``
+   * - R3
+     - Settings rewritten during dwell d were used by dwell d's detection,
+       which runs during dwell d+1, so it reported noise 512 half-chips off.
+     - high
+     - Settings are copied into a context per profile bank. The detector and
+       report port use the context of the bank they scan, and the first
+       report word carries the window and code.
+     - run ``rewrite``
+   * - R4
+     - An odd window start in half-chips, or an odd ``LANES``, put every
+       hypothesis of odd groups half a chip off.
+     - medium
+     - Window start in whole chips. ``LANES`` even, checked at elaboration.
+     - run ``window`` and the elaboration check
+   * - R5
+     - The SRAM Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns
+       slew, which no approved driver meets at ss. Repair stops on it.
+     - high
+     - Pins listed as macro pins with a reason, an SDC max transition, repair
+       against a run-time Liberty copy without the pin limit, last driver
+       beside the pin.
+     - placement timing report, electrical check at sign-off
+   * - R6
+     - The SRAM LEF obstructs met1 to met4 but not li1, so a router could run
+       a write net over a macro on li1 and short in the GDS.
+     - high
+     - Signals on met1 to met4, li1 only inside cells.
+     - floorplan target check (routing layers), DRC and LVS at sign-off
+   * - R7
+     - In R0 the sample buffers' ``addr1[6:2]`` pins are 320 to 349 um from
+       the band, so band-side registers drove 330 to 470 um nets that switch
+       every cycle.
+     - medium
+     - Pin-side table from the LEF, read-address drivers east of each buffer
+       and in the outer channel, write controls in the 40 um west channel.
+     - first placement record in runs/
+   * - R8
+     - ``clk1`` of the five port-0-only macros was clocked, costing 500 um of
+       clock wire each and about 2 mW per pin.
+     - medium
+     - ``clk1`` tied low, ``csb1`` high and ``addr1`` constant in the SRAM
+       wrapper.
+     - clock-tree sink count, power report
+   * - R9
+     - ``reg_rst_n`` alone during a write let the core act on cleared request
+       fields, which could write a threshold into another register.
+     - medium
+     - Only the request and acknowledge levels reset. Held address and data
+       and the read-data register have none. Each reset lasts 4 ``reg_clk``
+       cycles at least.
+     - runs ``reset_reg``, ``reset_core`` and ``reset_both``
+   * - S1
+     - A report stalled by ``rpt_ready`` until its bank is reused took the new
+       dwell's window and code into its first word while ``rpt_valid`` was
+       high.
+     - high
+     - The report port copies the whole report at hand-over and holds it until
+       the last word leaves.
+     - run ``backpressure``
+   * - S2
+     - A code written shortly before a dwell start was not ready, so the dwell
+       searched with the old code and the new window and reported the new
+       code.
+     - high
+     - While a code is pending every setting of the previous dwell is kept.
+       All settings switch together once the code is ready, and the context
+       holds the code actually used.
+     - run ``rewrite``
+   * - S3
+     - With ``core_rst_n`` released between the two samples of a chip every
+       word joined halves of two chips, and paths were reported half a chip
+       off.
+     - medium
+     - The strobe's sample always starts a word. A strobe on a second sample
+       discards the half word and realigns, even at the frame wrap.
+     - run ``strobe``
+   * - S4
+     - The window start moved from 1,000 to 0 chips between dwells, and the
+       next dwell read 456 chips that the buffer had already overwritten.
+     - medium
+     - A dwell starts at the first even symbol whose first chip is not before
+       that of the previous dwell's last symbol.
+     - run ``window``
+   * - S5
+     - The diversity indicator had no defined sum, limit or value without
+       paths. Over the whole bank a one-antenna cell read 0.84.
+     - medium
+     - The ratio is summed over the reported paths only, with a programmable
+       limit in eighths (default 0.25), and the indicator is 0 with no path.
+     - run ``sttd``
