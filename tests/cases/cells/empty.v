@@ -1,0 +1,6 @@
+module cells_empty (
+  input wire a,
+  output wire y
+);
+  assign y = a;
+endmodule
