@@ -33,6 +33,7 @@
     "top": "srch_tb",
     "files": ["tb/srch_tb.sv"],
     "inc": [],
+    "timescale": "1ns/1ps",
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
