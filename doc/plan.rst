@@ -88,3 +88,75 @@ signal                 width  meaning
 A dwell that a strobe ends sends no ``dwell_end``. The next dwell then reuses
 its bank, and its first pair overwrites the profile. The back end keeps one
 context per bank and uses, for a scan, the context of the bank it scans.
+
+Back-end boundaries
+~~~~~~~~~~~~~~~~~~~
+
+The back end is a chain of four units. ``srch_sttd`` hands each pair's
+antenna estimates to ``srch_energy``, which accumulates them in the profile
+macros and also carries the detector's scan reads. ``srch_detector`` passes a
+finished report to ``srch_report`` in one cycle. Cycle numbers below count
+``core_clk`` edges from the cycle in which a signal is high.
+
+=====================  =====  ==========================================================
+signal                 width  meaning
+=====================  =====  ==========================================================
+``pair_valid``         1      pulse, the estimates of one hypothesis are ready
+``pair_hyp``           9      hypothesis *h*
+``pair_first``         1      the dwell's first pair
+``pair_bank``          1      profile bank
+``pair_a1_i``, ``_q``  17     antenna-1 estimate a1, signed
+``pair_a2_i``, ``_q``  17     antenna-2 estimate a2, signed
+``profile_done``       1      pulse, the last writes of a dwell have reached its bank
+``profile_done_bank``  1      that bank
+``scan_read``          1      the detector reads ``scan_addr`` in both macros of ``scan_bank``
+``scan_bank``          1      bank being scanned, constant during a scan
+``scan_addr``          9      hypothesis read
+``scan_e1``, ``_e2``   32     profile words, three cycles after their ``scan_read``
+``report_load``        1      pulse, ``srch_report`` copies every ``report_*`` field
+``report_diversity``   1      diversity indicator
+``report_code``        13     code number of the dwell
+``report_window``      16     window start *W*
+``report_pairs``       8      dwell length *D*
+``report_index``       8      ``DWELLS`` before this dwell, mod 256
+``report_paths``       5      N, 0 to 16
+``report_hyp``         16x9   *h* of each kept path, largest C first
+``report_energy``      16x32  C of each kept path, modulo 2^32
+``report_e1``          16x32  E1 of each kept path
+``st_report_busy``     1      also read by the detector to decide between hand-over and drop
+=====================  =====  ==========================================================
+
+Timing of one result:
+
+- A result in cycle *n* gives ``pair_valid`` in cycle *n* + 4. The pair
+  values hold until the next ``pair_valid``, at least four cycles later,
+  because the energy unit squares the four components one after the other
+  with a single squarer.
+- The antenna-1 macro writes the new value in cycle *n* + 11 and the
+  antenna-2 macro in cycle *n* + 13. Each macro reads the old value three
+  cycles before it writes, so a read and a write of successive results never
+  fall in one cycle.
+- ``profile_done`` comes 11 cycles after ``dwell_end``, so the first scan
+  read reaches the macro after the dwell's last write even when ``dwell_end``
+  is in the cycle of the last result.
+- The scan reads one hypothesis per cycle. ``report_load`` (or a drop) comes
+  16 *L* + 17 cycles after ``dwell_end`` (529 at *L* = 32), and the first
+  report word is on ``rpt_data`` two cycles later.
+
+We settled these points ourselves:
+
+- Every estimate component lies within +-32768 because each correlation
+  component lies within +-16,384. The squarer therefore takes a 16-bit
+  magnitude, and each antenna energy of a pair fits 32 bits.
+- The detector decides at the end of a scan from ``st_report_busy``. A last
+  word that is transferred at the same edge still counts as not sent, so that
+  report is dropped.
+- The detector owns the two macros of the bank it scans, and the energy unit
+  only accesses the bank of its current result. The two never meet on one
+  macro, because the scan starts after the bank's last write, and the next
+  write to that bank needs a complete dwell on the other bank (at least two
+  symbols). For the same reason the scanned bank's context cannot change
+  during the scan (about 530 cycles), so the detector reads it in place and
+  copies it only at hand-over.
+- ``report_energy`` carries C modulo 2^32, which is all that E2 = C - E1
+  needs. The report copy therefore holds 73 bits per path.
