@@ -49,7 +49,7 @@ $(SYNTH_REF) --top $(TOP) $(if $(LANES),-G LANES=$(LANES)) --lib $(SLOW_LIB) --l
 $(if $(filter 1,$(EQ_SCAN)),$(PYTHON) scripts/drop_ports.py scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v,cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v)
 $(if $(wildcard $(EQ_HINTS)),cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints,mkdir -p $(EQ_DIR)/in/hints)
 sed -e 's|@TOP@|$(TOP)|g' \
-    -e 's|@LIBERTY@|$(abspath $(SLOW_LIB)), $(abspath $(KIT_SRAM_LIB))|' \
+    -e 's|@LIBERTY@|$(realpath $(SLOW_LIB)), $(realpath $(KIT_SRAM_LIB))|' \
     -e 's|@CONSTANTS@|$(if $(filter 1,$(EQ_SCAN)),constants: {scan_en: 0},)|' \
     -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
     -e 's|@THREADS@|$(THREADS)|' \
