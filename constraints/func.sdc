@@ -1,0 +1,2 @@
+set srch_mode func
+source [file join [file dirname [info script]] common.sdc]
