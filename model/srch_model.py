@@ -316,6 +316,7 @@ class Searcher:
     # One stretch between core resets.
     def _run_epoch(self, number, epoch, accesses, count):
         words_i, words_q, word_time, strobes = self._pair(epoch, count)
+        self._correlations = {}
         writes = [a for a in accesses if a.kind == "write" and a.address in RW_MASK
                   and epoch["release"][0] <= a.perform[0] and a.perform[1] < epoch["assert"]]
         changes = {key: [] for key in ("aligned", "pending", "busy", ACTIVE_CODE, REALIGNS,
@@ -508,7 +509,7 @@ class Searcher:
                 dwell.sent = early
                 sent += dwell.words[:early]
                 busy_until = (math.inf, math.inf)
-                break
+                continue
             if done[1] == math.inf:
                 raise Undecided(f"report of the dwell at {dwell.start} never surely finishes")
             dwell.sent = total
@@ -572,7 +573,12 @@ class Searcher:
                 continue
             address = access.address
             if address in RW_MASK:
-                value = self._value(changes[address], RW_RESET[address], access)
+                # The host waits for each acknowledge, so the port keeps accesses in queue order.
+                value = RW_RESET[address]
+                for earlier in accesses[:accesses.index(access)]:
+                    if (earlier.kind == "write" and earlier.address == address
+                            and epoch["release"][0] <= earlier.perform[0]):
+                        value = earlier.data & RW_MASK[address]
             elif address == STATUS:
                 value = (self._value(changes["aligned"], 0, access)
                          | self._value(changes["pending"], 0, access) << 1
