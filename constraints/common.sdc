@@ -86,8 +86,15 @@ set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # REGISTER-PORT CROSSING
-set to_core [get_cells {u_reg_port.request* u_reg_port.held_*}]
-set to_port [get_cells {u_registers.acknowledge* u_registers.read_data*}]
+# Synthesis names cells inside its kept units with a slash and sets unit_separator to say so. The
+# flat netlist of the layout joins the levels with a dot.
+if {![info exists unit_separator]} {
+    set unit_separator .
+}
+set front u_reg_port$unit_separator
+set core_side u_registers$unit_separator
+set to_core [get_cells [list ${front}request* ${front}held_*]]
+set to_port [get_cells [list ${core_side}acknowledge* ${core_side}read_data*]]
 # The request level crosses through a two-flop synchronizer, and the held fields are read only once
 # that level has passed it. Each path is held within one core period, well inside the two cycles
 # that the synchronizer takes, and hold against the other clock means nothing.
