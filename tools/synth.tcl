@@ -38,6 +38,8 @@ if {[llength $gates]} {
 }
 
 # CONSTRAINTS
+# Cells inside kept units are named with a slash until synthesis has flattened them.
+set unit_separator /
 read_sdc -read_dir $opt(sdc_dir) $opt(sdc)
 
 # BUILD
