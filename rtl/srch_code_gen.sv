@@ -11,7 +11,7 @@ module srch_code_gen (
   output logic [12:0] code_prepared,   // code number of the prepared start state
 
   // Sequencer
-  input  logic        code_take,       // dwell start, use the prepared code
+  input  logic        code_dwell_start,
   input  logic        code_load,       // position the next symbol at code_jumps
   input  logic [7:0]  code_jumps,
   output logic        code_ready,
@@ -106,7 +106,7 @@ module srch_code_gen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_x <= X_INIT;
-    end else if (code_take) begin
+    end else if (code_dwell_start && !code_keep) begin
       code_x <= prepare_x;
     end
   end

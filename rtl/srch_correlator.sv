@@ -43,8 +43,9 @@ module srch_correlator #(
   // CONTROL TIMING
   // A word read in cycle T is at the line input in T + 3. The taps of chip c
   // line up in T + 4 of the read that carries chip c, the product follows in
-  // T + 5 and the lane group's sum is captured in T + 6.
-  logic [3:0] first_delay;
+  // T + 5 and the lane group's sum is captured in T + 6. The sums are cleared
+  // in T + 4 of chip 0.
+  logic [2:0] first_delay;
   logic [4:0] last_delay;
   logic       capture_now;
   logic [3:0] stream_hold;
@@ -59,7 +60,7 @@ module srch_correlator #(
       stream_hold <= '0;
       line_enable <= 1'b0;
     end else begin
-      first_delay <= {first_delay[2:0], rd_valid && lane_first};
+      first_delay <= {first_delay[1:0], rd_valid && lane_first};
       last_delay  <= {last_delay[3:0], rd_valid && lane_last};
       capture_now <= last_delay[4];
       if (rd_valid) begin
@@ -75,7 +76,7 @@ module srch_correlator #(
   logic [5:0]  drain_left;
   logic [1:0]  drain_phase;
   logic [8:0]  drain_hyp;
-  logic        drain_shift;
+  logic        drain_tick;     // a result leaves in this cycle
   logic        end_pending;
   logic        drain_second;
   logic        drain_sigma;
@@ -84,7 +85,6 @@ module srch_correlator #(
   logic [15:0] lane0_i;
   logic [15:0] lane0_q;
 
-  assign drain_shift = drain_phase == 2'd0 && drain_left != 6'd0;
   assign lane_enable = stream_hold != 4'd0 || drain_left != 6'd0 || capture_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,6 +92,7 @@ module srch_correlator #(
       drain_left       <= '0;
       drain_phase      <= '0;
       drain_hyp        <= '0;
+      drain_tick       <= 1'b0;
       end_pending      <= 1'b0;
       drain_second     <= 1'b0;
       drain_sigma      <= 1'b0;
@@ -106,6 +107,7 @@ module srch_correlator #(
       if (capture_now) begin
         drain_left       <= 6'(LANES);
         drain_phase      <= 2'd0;
+        drain_tick       <= 1'b1;
         drain_hyp        <= 9'(tag_group * LANES);
         end_pending      <= tag_dwell_last && tag_group == 4'd15;
         drain_second     <= tag_second;
@@ -114,7 +116,8 @@ module srch_correlator #(
         drain_bank       <= tag_bank;
       end else if (drain_left != 6'd0 || end_pending) begin
         drain_phase <= drain_phase + 2'd1;
-        if (drain_shift) begin
+        drain_tick  <= drain_phase == 2'd3 && drain_left != 6'd0;
+        if (drain_tick) begin
           drain_left <= drain_left - 6'd1;
           drain_hyp  <= drain_hyp + 9'd1;
           res_valid  <= 1'b1;
@@ -128,7 +131,7 @@ module srch_correlator #(
   end
 
   always_ff @(posedge clk) begin
-    if (drain_shift && !capture_now) begin
+    if (drain_tick) begin
       res_hyp        <= drain_hyp;
       res_i          <= lane0_i;
       res_q          <= lane0_q;
@@ -163,7 +166,7 @@ module srch_correlator #(
   // Code chips and lane controls are registered once per four lanes, so no
   // net drives more than four lanes. Synthesis keeps these copies apart.
   logic [1:0] code_copy    [COPIES];
-  logic [2:0] control_copy [COPIES];   // {shift, capture, first}
+  logic [2:0] control_copy [COPIES];   // {shift, capture, clear}
   logic       enable_copy  [COPIES];
   logic       lane_clk     [COPIES];
 
@@ -177,7 +180,7 @@ module srch_correlator #(
         control_copy[q] <= '0;
         enable_copy[q]  <= 1'b0;
       end else begin
-        control_copy[q] <= {drain_shift && !capture_now, last_delay[4], first_delay[3]};
+        control_copy[q] <= {drain_tick, last_delay[4], first_delay[2]};
         enable_copy[q]  <= lane_enable || line_enable;
       end
     end
@@ -203,7 +206,7 @@ module srch_correlator #(
       .sample  (line[l/2][12*(l%2) +: 12]),
       .code_i  (code_copy[l/4][0]),
       .code_q  (code_copy[l/4][1]),
-      .first   (control_copy[l/4][0]),
+      .clear   (control_copy[l/4][0]),
       .capture (control_copy[l/4][1]),
       .shift   (control_copy[l/4][2]),
       .next_i  (hold_i[l+1]),

@@ -5,7 +5,7 @@ module srch_lane (
   input  logic [11:0] sample,     // {q, i} of the lane's half-chip sample
   input  logic        code_i,     // 1 for a chip of -1
   input  logic        code_q,
-  input  logic        first,      // the product of chip 0 is ready
+  input  logic        clear,      // the product of chip 0 follows
   input  logic        capture,    // the sum of the lane group is ready
   input  logic        shift,      // drain towards lane 0
 
@@ -41,12 +41,13 @@ module srch_lane (
   end
 
   // ACCUMULATE
-  // The sums run freely outside a group's 256 chips, since first reloads
-  // them and only the captured value is used.
+  // The sums are cleared one cycle ahead of chip 0, so the clear does not
+  // sit in front of the adder. Outside a group's 256 chips they run freely
+  // and only the captured value is used.
   always_ff @(posedge clk) begin
-    if (first) begin
-      sum_i <= 16'(product_i);
-      sum_q <= 16'(product_q);
+    if (clear) begin
+      sum_i <= '0;
+      sum_q <= '0;
     end else begin
       sum_i <= sum_i + 16'(product_i);
       sum_q <= sum_q + 16'(product_q);

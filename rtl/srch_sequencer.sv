@@ -21,7 +21,7 @@ module srch_sequencer #(
   input  logic        code_keep,
   input  logic [12:0] code_prepared,
   input  logic        code_ready,
-  output logic        code_take,
+  output logic        code_dwell_start,
   output logic        code_load,
   output logic [7:0]  code_jumps,
   output logic        code_symbol,
@@ -124,9 +124,12 @@ module srch_sequencer #(
   logic        running;
   logic        start;
   logic        start_last;     // the starting symbol ends its dwell
+  logic        advance;        // move to the symbol after the one started
+  logic        dwell_trigger;  // a dwell starts, its settings are taken now
+  logic        dwell_by_strobe;
   logic [2:0]  calc_stage;     // dwell-start arithmetic, 0 when idle
   logic        apply;
-  logic signed [17:0] wait_step;
+  logic signed [17:0] wait_step;   // added to the wait count in the next cycle
 
   // DWELL-START ARITHMETIC
   logic [15:0] window_mod;     // window start modulo a frame
@@ -134,6 +137,7 @@ module srch_sequencer #(
   logic [15:0] delta_near;
   logic [8:0]  delta_far;
   logic [15:0] delta;
+  logic [15:0] delta_less;     // delta - 1
   logic [16:0] position_sum;
   logic [16:0] distance_new;
   logic [15:0] position_new;
@@ -141,14 +145,26 @@ module srch_sequencer #(
   logic [7:0]  symbol_new;
 
   assign start_last = next_symbol[0] && pairs_left == 8'd1;
-  assign start      = st_aligned && calc_stage == 3'd0 && !running && !code_load
-                      && code_ready && next_wait[17] && !restart_dwell;
-  assign apply      = calc_stage == 3'd7 && !restart_dwell;
+  assign start      = st_aligned && calc_stage == 3'd0 && !dwell_trigger && !running
+                      && !code_load && code_ready && next_wait[17] && !restart_dwell;
+  assign apply      = calc_stage == 3'd7 && !dwell_trigger && !restart_dwell;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_trigger   <= 1'b0;
+      dwell_by_strobe <= 1'b0;
+      advance         <= 1'b0;
+    end else begin
+      dwell_trigger   <= restart_dwell || (start && start_last);
+      dwell_by_strobe <= restart_dwell;
+      advance         <= start && !start_last && !restart_dwell;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       calc_stage <= '0;
-    end else if (restart_dwell || (start && start_last)) begin
+    end else if (dwell_trigger) begin
       calc_stage <= 3'd1;
     end else if (calc_stage != 3'd0) begin
       calc_stage <= calc_stage + 3'd1;
@@ -169,6 +185,7 @@ module srch_sequencer #(
       delta <= window_near ? delta_near : {7'd0, delta_far};
     end
     if (calc_stage == 3'd3) begin
+      delta_less   <= delta - 16'd1;
       position_sum <= {1'b0, next_position} + {1'b0, delta};
       if (window_near) begin
         distance_new <= {1'b0, ctx_window};
@@ -199,15 +216,20 @@ module srch_sequencer #(
     end
   end
 
-  // Words keep arriving while the arithmetic runs, so the wait count takes
-  // the distance and the current word in one addition.
-  always_comb begin
-    if (apply) begin
-      wait_step = $signed({2'b00, delta}) - (word_valid ? 18'sd1 : 18'sd0);
-    end else if (start && !start_last) begin
-      wait_step = word_valid ? 18'sd255 : 18'sd256;
+  // Words keep arriving while the arithmetic runs, so each change of the
+  // wait count is registered with the word of its cycle and added one cycle
+  // later. A start in that cycle is held off by code_load or running.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_step <= '0;
+    end else if (restart_dwell) begin
+      wait_step <= '0;
+    end else if (apply) begin
+      wait_step <= $signed({2'b00, word_valid ? delta_less : delta});
+    end else if (advance) begin
+      wait_step <= word_valid ? 18'sd255 : 18'sd256;
     end else begin
-      wait_step = word_valid ? -18'sd1 : 18'sd0;
+      wait_step <= word_valid ? -18'sd1 : 18'sd0;
     end
   end
 
@@ -230,7 +252,7 @@ module srch_sequencer #(
         next_position <= position_new;
         next_distance <= distance_new;
         next_symbol   <= symbol_new;
-      end else if (start && !start_last) begin
+      end else if (advance) begin
         next_address  <= next_address + 10'd256;
         next_position <= (next_position >= 16'd38144) ? next_position - 16'd38144 : next_position + 16'd256;
         if (!next_distance[16]) begin
@@ -242,8 +264,10 @@ module srch_sequencer #(
   end
 
   // DWELL START
-  // A dwell started by a strobe reuses the bank of the dwell that it ends,
-  // because that dwell sends no dwell end.
+  // Settings are taken in the cycle after the trigger, together with the
+  // code generator, which reads the same code_keep. A dwell started by a
+  // strobe reuses the bank of the dwell that it ends, because that dwell
+  // sends no dwell end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dwell_bank    <= 1'b0;
@@ -252,13 +276,11 @@ module srch_sequencer #(
       ctx_pairs     <= 8'd1;
       ctx_threshold <= '0;
       ctx_ratio     <= 4'd2;
-      code_take     <= 1'b0;
       ctx_valid     <= 1'b0;
     end else begin
-      code_take <= 1'b0;
-      ctx_valid <= calc_stage == 3'd1 && !restart_dwell;
-      if (restart_dwell || (start && start_last)) begin
-        if (start && start_last && !restart_dwell) begin
+      ctx_valid <= dwell_trigger && !restart_dwell;
+      if (dwell_trigger) begin
+        if (!dwell_by_strobe) begin
           dwell_bank <= !dwell_bank;
         end
         if (!code_keep) begin
@@ -267,13 +289,13 @@ module srch_sequencer #(
           ctx_pairs     <= (cfg_dwell == 8'd0) ? 8'd1 : cfg_dwell;
           ctx_threshold <= cfg_threshold;
           ctx_ratio     <= cfg_ratio;
-          code_take     <= 1'b1;
         end
       end
     end
   end
 
-  assign ctx_bank       = dwell_bank;
+  assign code_dwell_start = dwell_trigger;
+  assign ctx_bank         = dwell_bank;
   assign st_active_code = ctx_code;
 
   always_ff @(posedge clk or negedge rst_n) begin
