@@ -136,7 +136,7 @@ module srch #(
   // SCRAMBLING CODE
   logic        code_keep;
   logic [12:0] code_prepared;
-  logic        code_take;
+  logic        code_dwell_start;
   logic        code_load;
   logic [7:0]  code_jumps;
   logic        code_ready;
@@ -147,22 +147,22 @@ module srch #(
   logic        chip_q;
 
   srch_code_gen u_code_gen (
-    .clk             (core_clk),
-    .rst_n           (core_reset_n),
-    .cfg_code        (cfg_code),
-    .cfg_code_write  (cfg_code_write),
-    .st_code_pending (st_code_pending),
-    .code_keep       (code_keep),
-    .code_prepared   (code_prepared),
-    .code_take       (code_take),
-    .code_load       (code_load),
-    .code_jumps      (code_jumps),
-    .code_ready      (code_ready),
-    .code_symbol     (code_symbol),
-    .code_restart    (code_restart),
-    .code_group      (code_group),
-    .chip_i          (chip_i),
-    .chip_q          (chip_q)
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .cfg_code         (cfg_code),
+    .cfg_code_write   (cfg_code_write),
+    .st_code_pending  (st_code_pending),
+    .code_keep        (code_keep),
+    .code_prepared    (code_prepared),
+    .code_dwell_start (code_dwell_start),
+    .code_load        (code_load),
+    .code_jumps       (code_jumps),
+    .code_ready       (code_ready),
+    .code_symbol      (code_symbol),
+    .code_restart     (code_restart),
+    .code_group       (code_group),
+    .chip_i           (chip_i),
+    .chip_q           (chip_q)
   );
 
   // SEQUENCER
@@ -198,7 +198,7 @@ module srch #(
     .code_keep        (code_keep),
     .code_prepared    (code_prepared),
     .code_ready       (code_ready),
-    .code_take        (code_take),
+    .code_dwell_start (code_dwell_start),
     .code_load        (code_load),
     .code_jumps       (code_jumps),
     .code_symbol      (code_symbol),
