@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] regions.tcl]
+set_thread_count $::env(THREADS)
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(PREVIOUS_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set dont_use [split [string trim [read [open $::env(DONT_USE_CELLS)]]] "\n"]
+set_dont_use $dont_use
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set approved [split [string trim [read [open $::env(APPROVED_CELLS)]]] "\n"]
+if {[lsearch -exact $approved $::env(TIE_CELL)] < 0 || [lsearch -exact $approved $::env(PORT_BUFFER)] < 0} {
+  error "tie or port buffer cell is not approved"
+}
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+repair_tie_fanout $::env(TIE_CELL)/$::env(TIE_LO_PORT)
+repair_tie_fanout $::env(TIE_CELL)/$::env(TIE_HI_PORT)
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
+
+# DETAILED PLACEMENT
+# Tie cells abutting some cells break npc.2, so they get a site of room on
+# each side.
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+adopt_region_cells [ord::get_db_block]
+detailed_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+set report $::env(STAGE_DIR)/timing.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts "place: worst slack [sta::format_time [sta::worst_slack_cmd max] 3] ns, tns [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
+report_design_area
+
+write_db $::env(STAGE_DIR)/srch.odb
+write_def $::env(STAGE_DIR)/srch.def
+write_verilog $::env(STAGE_DIR)/srch.v
