@@ -73,6 +73,7 @@ export PDN_MET5_OFFSET = 13.6
 
 # SCAN
 export SCAN_ENABLE = scan_en
+export TEST_PORTS = scan_en test_mode
 export SCAN_CHAINS_CORE = 7
 export SCAN_CHAIN_MAX = 600
 export SCAN_CLOCK_CORE = core_clk

@@ -5,6 +5,10 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(PREVIOUS_DB)
 read_sdc $::env(SDC_FILE)
+# The mode SDC holds the test ports by case analysis. Placement and repair
+# leave them free, so that scan_en gets a buffer tree and no repair treats
+# the scan data pins as unused.
+unset_case_analysis [get_ports $::env(TEST_PORTS)]
 source $::env(SET_RC_TCL)
 set dont_use [split [string trim [read [open $::env(DONT_USE_CELLS)]]] "\n"]
 set_dont_use $dont_use

@@ -6,6 +6,10 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(PREVIOUS_DB)
 read_sdc $::env(SDC_FILE)
+# The mode SDC holds the test ports by case analysis. Placement and repair
+# leave them free, so that scan_en gets a buffer tree and no repair treats
+# the scan data pins as unused.
+unset_case_analysis [get_ports $::env(TEST_PORTS)]
 source $::env(SET_RC_TCL)
 set dont_use [split [string trim [read [open $::env(DONT_USE_CELLS)]]] "\n"]
 set_dont_use $dont_use
@@ -33,16 +37,48 @@ adopt_region_cells [ord::get_db_block]
 detailed_placement
 check_placement -verbose
 
+# CHECKS
+# Every cell must be on both supplies, and every macro inside the core.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni {VPWR VGND}} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+      }
+    }
+  }
+}
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro [$inst getName] lies outside the core"
+    }
+  }
+}
+
 # TIMING
+# Functional mode again, as sign-off times it.
+set_case_analysis 0 [get_ports $::env(TEST_PORTS)]
 estimate_parasitics -placement
+set worst [sta::format_time [sta::worst_slack_cmd max] 3]
+set total [sta::format_time [sta::total_negative_slack_cmd max] 3]
 set report $::env(STAGE_DIR)/timing.rpt
-report_worst_slack -max > $report
-report_tns >> $report
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+set summary [format "worst slack %.3f ns, total negative slack %.3f ns, target %.2f ns: %s" \
+  $worst $total $::env(SETUP_TARGET_NS) [expr {$worst >= $::env(SETUP_TARGET_NS) ? "met" : "missed"}]]
+set channel [open $report w]
+puts $channel "ss_100C_1v60, func mode, ideal clocks, placement parasitics"
+puts $channel $summary
+close $channel
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end >> $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
-puts "place: worst slack [sta::format_time [sta::worst_slack_cmd max] 3] ns, tns [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
+puts "place: $summary"
 report_design_area
 
 write_db $::env(STAGE_DIR)/srch.odb
