@@ -160,3 +160,73 @@ We settled these points ourselves:
   copies it only at hand-over.
 - ``report_energy`` carries C modulo 2^32, which is all that E2 = C - E1
   needs. The report copy therefore holds 73 bits per path.
+
+Front-end boundaries
+~~~~~~~~~~~~~~~~~~~~
+
+The front end is a chain from ``srch_input`` through ``srch_sample_buffer``
+to ``srch_correlator``. ``srch_sequencer`` schedules the reads, and
+``srch_code_gen`` supplies the chips in step with them. Cycle numbers below
+count ``core_clk`` edges from the cycle in which a signal is high.
+
+=====================  =====  ==========================================================
+signal                 width  meaning
+=====================  =====  ==========================================================
+``in_i``, ``in_q``     6      input register at the west pins, shared with ``srch_forward``
+``in_valid``           1      ``smp_valid`` in the input register
+``in_frame``           1      ``smp_frame`` in the input register
+``write_pointer``      10     buffer address of the next chip word
+``rd_valid``           1      the buffer reads ``rd_addr`` in this cycle
+``rd_addr``            10     chip word address, ``sbuf1`` when bit 9 is set
+``rd_data``            24     word read three cycles earlier
+``lane_first``         1      with ``rd_valid``, the word that carries chip 0 of a lane group
+``lane_last``          1      with ``rd_valid``, the last word of a lane group
+``tag_*``              9      group *g*, pair position, *s*, first pair, bank and last symbol of the group just read
+``chip_i``, ``_q``      1      code chip, 1 for -1
+``code_keep``          1      a code is pending or being written, a dwell starting now keeps its settings
+``code_prepared``      13     code number of the prepared start state
+``code_dwell_start``   1      pulse, a dwell takes its settings and, unless kept, the prepared code
+``code_load``          1      pulse, position the next symbol at index ``code_jumps``
+``code_jumps``         8      processed-symbol index *k* of the dwell's first symbol
+``code_ready``         1      the next symbol's state is in place
+``code_symbol``        1      pulse, a symbol starts, so its state is saved and the next one prepared
+``code_restart``       1      with ``code_symbol``, the next symbol is symbol 0 of a frame
+``code_group``         1      pulse, restart the chips from the saved symbol state
+=====================  =====  ==========================================================
+
+Timing of the front end:
+
+- A sample at the pins in cycle *n* is on ``fwd_*`` in cycle *n* + 4. The
+  word that a sample completes has ``word_valid`` in cycle *n* + 2.
+- A read in cycle *n* gives ``rd_data`` in cycle *n* + 3 whichever macro
+  holds the word. Each macro's ``dout1`` is registered at its pins in cycle
+  *n* + 2 and the bank is selected after that register.
+- A lane group reads 256 + *L*/2 - 1 words back to back, and the 16 groups of
+  a symbol follow without a gap. ``SYMBOL_CYCLES`` counts from the first read
+  of group 0 to the last read of group 15, both included, which gives
+  16 (255 + *L*/2) cycles: 4,336 at *L* = 32 and 4,272 at *L* = 24.
+- The first result of a group comes 8 cycles after its last read, then one
+  every 4 cycles in lane order, so ``res_hyp`` = *gL* + *l*. ``dwell_end``
+  comes 4 cycles after the last result of the dwell's last pair.
+- The settings are sampled one cycle after a dwell is triggered, and
+  ``ctx_valid`` follows one cycle later. ``cfg_code`` must hold a new value
+  from the cycle after ``cfg_code_write`` at the latest.
+
+We settled these points ourselves:
+
+- *F* is the chip of the last aligning or realigning strobe, and *j* counts
+  from 0. The first symbol of a dwell is therefore the first chip
+  *F* + *W* + 512 *i* (*i* >= 0) that is not before the bound, so a window
+  start beyond the bound starts at *F* + *W* with *k* = 0.
+- A strobe does not stop a symbol whose reads have begun. Its results follow,
+  and when it is the last symbol of a dwell that had already ended normally,
+  so does that dwell's ``dwell_end``. Only symbols not yet started are
+  dropped. The aligning strobe after reset is not counted in ``REALIGNS``.
+- A symbol waits for chip *A* + 8 *L* + 255, as the interface specification
+  gives, although the last chip it reads is *A* + 8 *L* + 254.
+- The buffer keeps a symbol's chips while 1,024 - (8 *L* + 255) more chips
+  arrive (513 at *L* = 32, about 10,000 cycles). A symbol can wait at most
+  one symbol time for the correlator, so its chips are never overwritten and
+  the two ports never meet on one address.
+- ``fwd_frame`` carries ``smp_frame`` as it arrives, also in cycles without
+  ``smp_valid``. Only a strobe with ``smp_valid`` counts for the search.
