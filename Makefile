@@ -130,7 +130,7 @@ endif
 all: kit synth eqcheck $(FLOW_RESULTS)
 
 clean:
-	rm -rf $(OUT)
+	rm -rf $(OUT) $(SIM_DIR)
 
 $(OUT) $(STAMPS) $(KIT) $(SYNTH_DIR):
 	mkdir -p $@
