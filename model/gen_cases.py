@@ -601,9 +601,11 @@ def ratio_floor(dwells):
 
 def case_reset_reg():
     rng = np.random.default_rng(91)
-    channel = Channel([Cell(0, cell_paths(0, rng))], frame_sample=START, noise=[(0, 1.0)], seed=92)
-    case = Case("reset_reg", channel, 9000)
-    case.strobe(START)
+    # The first strobe comes late to leave room for a register reset sweep of the testbench.
+    strobe = 1024
+    channel = Channel([Cell(0, cell_paths(0, rng))], frame_sample=strobe, noise=[(0, 1.0)], seed=92)
+    case = Case("reset_reg", channel, 10000)
+    case.strobe(strobe)
     case.write(20, DIVERSITY, 15)
     case.write(20, THRESHOLD, 0)
     first = len(case.events) - 1
@@ -638,7 +640,7 @@ def case_reset_reg():
     case.comments += ["reg_reset pulses of 4 reg_clk cycles inside THRESHOLD writes and "
                       "register reads, each followed by an access at the next sample",
                       f"the reports are the same for every THRESHOLD from {lo} to {hi} and every DIVERSITY "
-                      f"from {ratio} to 15, which a testbench may use for its own reset sweep"]
+                      f"from {ratio} to 15", "the first strobe is at cycle 10,000, after a quiet start"]
     case.band = (lo, hi, ratio)
     return case
 
