@@ -81,8 +81,9 @@ set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[7]}]
 # ASYNCHRONOUS RESETS
 set resets [get_ports {core_rst_n reg_rst_n}]
 # Both resets assert without a clock and release through a synchronizer in their own domain, so the
-# pin only needs its wire to every clear pin bounded, and a hold check against a clock means nothing.
+# pin only needs its wire to every clear pin bounded, within one core period.
 set_max_delay $core_period -ignore_clock_latency -from $resets
+# A hold check against a clock means nothing at a pin that no clock launches.
 set_false_path -hold -from $resets
 
 # REGISTER-PORT CROSSING
@@ -95,13 +96,16 @@ set front u_reg_port$unit_separator
 set core_side u_registers$unit_separator
 set to_core [get_cells [list ${front}request* ${front}held_*]]
 set to_port [get_cells [list ${core_side}acknowledge* ${core_side}read_data*]]
-# The request level crosses through a two-flop synchronizer, and the held fields are read only once
-# that level has passed it. Each path is held within one core period, well inside the two cycles
-# that the synchronizer takes, and hold against the other clock means nothing.
+# The request level crosses through a two-flop synchronizer, and the held fields are loaded into
+# the core two core edges after that level is first sampled. One core period bounds each path, well
+# inside those two cycles.
 set_max_delay 13.333 -ignore_clock_latency -from $to_core -to [get_clocks core_clk]
+# The two clocks are asynchronous, so hold against the core clock means nothing on these paths.
 set_false_path -hold -from $to_core -to [get_clocks core_clk]
-# The acknowledge level and the read-data holding register cross back the same way.
+# The acknowledge level and the read-data holding register cross back the same way, and the read
+# data is loaded two reg_clk edges after the acknowledge is first sampled.
 set_max_delay 13.333 -ignore_clock_latency -from $to_port -to [get_clocks reg_clk]
+# Hold against the register-port clock means nothing on these paths either.
 set_false_path -hold -from $to_port -to [get_clocks reg_clk]
 
 # SLEW
