@@ -160,9 +160,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--stage", default="place")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--chains", help="chain order file, default the one of global placement")
     args = parser.parse_args()
 
     build = Path(args.build)
+    chains = Path(args.chains) if args.chains else build / "global_place/scan_chains.txt"
     misses = []
 
     # A miss whose key stands in the open-items list is reported and does not
@@ -179,7 +181,7 @@ def main():
                 misses.append(message)
 
     for path in [args.config, args.pending, *args.lef, build / "scan/srch.def", build / args.stage / "srch.def",
-                 build / "global_place/scan_chains.txt", *sorted(Path("flow").glob("*.tcl"))]:
+                 chains, *sorted(Path("flow").glob("*.tcl"))]:
         if not Path(path).is_file():
             raise Failure(f"missing input {path}")
     pending.update(read_pending(Path(args.pending)))
@@ -319,7 +321,7 @@ def main():
         expect("clock_pin", False, "clock pin placed")
 
     # Scan chains
-    check_chains(build / "global_place/scan_chains.txt", settings, cells, connections, outputs, expect)
+    check_chains(chains, settings, cells, connections, outputs, expect)
 
     # Routing layers in the settings and scripts
     expect("layers", setting(settings, "MIN_ROUTING_LAYER") == "met1", "lowest signal layer met1")
@@ -390,10 +392,10 @@ def check_chains(path, settings, cells, connections, outputs, expect):
             if inst == "PIN":
                 return ("PIN", pin, inverted)
             master = cells[inst][0]
-            if re.search(r"__(buf|clkbuf)_\d+$", master):
+            if re.search(r"__(buf|clkbuf|bufbuf|dlygate4sd3|dlymetal6s2s|clkdlybuf4s\d+)_\d+$", master):
                 pin = "A"
                 continue
-            if re.search(r"__(inv|clkinv)_\d+$", master):
+            if re.search(r"__(inv|clkinv|bufinv)_\d+$", master):
                 inverted = not inverted
                 pin = "A"
                 continue
