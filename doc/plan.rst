@@ -214,10 +214,11 @@ Timing of the front end:
 
 We settled these points ourselves:
 
-- *F* is the chip of the last aligning or realigning strobe, and *j* counts
-  from 0. The first symbol of a dwell is therefore the first chip
-  *F* + *W* + 512 *i* (*i* >= 0) that is not before the bound, so a window
-  start beyond the bound starts at *F* + *W* with *k* = 0.
+- The symbols of a frame alignment lie on the chips *F* + *W* + 256 *j* for
+  any whole *j*, negative ones included, with *k* = *j* mod 150. The first
+  symbol of a dwell therefore lies at most 511 chips after its bound, also
+  for a window start beyond a frame. Since a frame is 75 times 512 chips, the
+  sequencer derives that distance from the bound's frame position alone.
 - A strobe does not stop a symbol whose reads have begun. Its results follow,
   and when it is the last symbol of a dwell that had already ended normally,
   so does that dwell's ``dwell_end``. Only symbols not yet started are

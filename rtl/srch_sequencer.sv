@@ -109,17 +109,20 @@ module srch_sequencer #(
 
   // NEXT SYMBOL
   // The next symbol to process is held as its buffer address, its frame
-  // position, its distance from the frame start (saturated above any
-  // window), its index in the frame and the number of words still to be
+  // position, its index in the frame and the number of words still to be
   // written before its last chip is in the buffer, minus one.
   logic [9:0]         next_address;
   logic [15:0]        next_position;
-  logic [16:0]        next_distance;
   logic [7:0]         next_symbol;
   logic signed [17:0] next_wait;
   logic [7:0]         pairs_left;
   logic               pair_first;
   logic               dwell_bank;
+  logic               symbol_second;       // tags of the symbol being read
+  logic               symbol_sigma;
+  logic               symbol_first_pair;
+  logic               symbol_bank;
+  logic               symbol_dwell_last;
 
   logic        running;
   logic        start;
@@ -132,14 +135,14 @@ module srch_sequencer #(
   logic signed [17:0] wait_step;   // added to the wait count in the next cycle
 
   // DWELL-START ARITHMETIC
+  // Symbols lie on chips F + W + 256 j. The first symbol of a dwell is the
+  // first one with an even j at or after the bound, which is at most 511
+  // chips after it. Because a frame is 75 times 512 chips, the distance
+  // follows from the bound's frame position alone.
   logic [15:0] window_mod;     // window start modulo a frame
-  logic        window_near;    // the window start is at or after the bound
-  logic [15:0] delta_near;
-  logic [8:0]  delta_far;
-  logic [15:0] delta;
-  logic [15:0] delta_less;     // delta - 1
+  logic [8:0]  delta;          // bound to first symbol, in chips
+  logic [8:0]  delta_less;     // delta - 1
   logic [16:0] position_sum;
-  logic [16:0] distance_new;
   logic [15:0] position_new;
   logic signed [17:0] symbol_offset;
   logic [7:0]  symbol_new;
@@ -147,7 +150,7 @@ module srch_sequencer #(
   assign start_last = next_symbol[0] && pairs_left == 8'd1;
   assign start      = st_aligned && calc_stage == 3'd0 && !dwell_trigger && !running
                       && !code_load && code_ready && next_wait[17] && !restart_dwell;
-  assign apply      = calc_stage == 3'd7 && !dwell_trigger && !restart_dwell;
+  assign apply      = calc_stage == 3'd6 && !dwell_trigger && !restart_dwell;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,48 +169,35 @@ module srch_sequencer #(
       calc_stage <= '0;
     end else if (dwell_trigger) begin
       calc_stage <= 3'd1;
+    end else if (calc_stage == 3'd6) begin
+      calc_stage <= '0;
     end else if (calc_stage != 3'd0) begin
       calc_stage <= calc_stage + 3'd1;
     end
   end
 
-  // Stage 1 compares the bound with the window, stage 2 picks the distance
-  // to the first symbol, stages 3 to 6 derive its frame position and index,
-  // and stage 7 moves the next symbol there.
+  // Stage 1 takes the distance to the first symbol, stages 2 to 5 derive its
+  // frame position and index, and stage 6 moves the next symbol there.
   always_ff @(posedge clk) begin
     if (calc_stage == 3'd1) begin
-      window_mod  <= (ctx_window >= 16'd38400) ? ctx_window - 16'd38400 : ctx_window;
-      window_near <= next_distance <= {1'b0, ctx_window};
-      delta_near  <= ctx_window - next_distance[15:0];
-      delta_far   <= ctx_window[8:0] - next_position[8:0];
+      window_mod <= (ctx_window >= 16'd38400) ? ctx_window - 16'd38400 : ctx_window;
+      delta      <= ctx_window[8:0] - next_position[8:0];
     end
     if (calc_stage == 3'd2) begin
-      delta <= window_near ? delta_near : {7'd0, delta_far};
+      delta_less   <= delta - 9'd1;
+      position_sum <= {1'b0, next_position} + {8'd0, delta};
     end
     if (calc_stage == 3'd3) begin
-      delta_less   <= delta - 16'd1;
-      position_sum <= {1'b0, next_position} + {1'b0, delta};
-      if (window_near) begin
-        distance_new <= {1'b0, ctx_window};
-      end else if (next_distance[16]) begin
-        distance_new <= next_distance;
-      end else begin
-        distance_new <= next_distance + {1'b0, delta};
-      end
-    end
-    if (calc_stage == 3'd4) begin
-      if (position_sum >= 2 * FRAME) begin
-        position_new <= 16'(position_sum - 2 * FRAME);
-      end else if (position_sum >= FRAME) begin
+      if (position_sum >= FRAME) begin
         position_new <= 16'(position_sum - FRAME);
       end else begin
         position_new <= position_sum[15:0];
       end
     end
-    if (calc_stage == 3'd5) begin
+    if (calc_stage == 3'd4) begin
       symbol_offset <= $signed({2'b00, position_new}) - $signed({2'b00, window_mod});
     end
-    if (calc_stage == 3'd6) begin
+    if (calc_stage == 3'd5) begin
       if (symbol_offset[17]) begin
         symbol_new <= 8'((symbol_offset + 18'sd38400) >>> 8);
       end else begin
@@ -225,7 +215,7 @@ module srch_sequencer #(
     end else if (restart_dwell) begin
       wait_step <= '0;
     end else if (apply) begin
-      wait_step <= $signed({2'b00, word_valid ? delta_less : delta});
+      wait_step <= $signed({9'd0, word_valid ? delta_less : delta});
     end else if (advance) begin
       wait_step <= word_valid ? 18'sd255 : 18'sd256;
     end else begin
@@ -237,27 +227,21 @@ module srch_sequencer #(
     if (!rst_n) begin
       next_address  <= '0;
       next_position <= '0;
-      next_distance <= '0;
       next_symbol   <= '0;
       next_wait     <= '0;
     end else if (restart_dwell) begin
       next_address  <= write_pointer;
       next_position <= '0;
-      next_distance <= '0;
       next_wait     <= LEAD;
     end else begin
       next_wait <= next_wait + wait_step;
       if (apply) begin
-        next_address  <= next_address + delta[9:0];
+        next_address  <= next_address + {1'b0, delta};
         next_position <= position_new;
-        next_distance <= distance_new;
         next_symbol   <= symbol_new;
       end else if (advance) begin
         next_address  <= next_address + 10'd256;
         next_position <= (next_position >= 16'd38144) ? next_position - 16'd38144 : next_position + 16'd256;
-        if (!next_distance[16]) begin
-          next_distance <= next_distance + 17'd256;
-        end
         next_symbol   <= (next_symbol == 8'd149) ? 8'd0 : next_symbol + 8'd1;
       end
     end
@@ -305,7 +289,7 @@ module srch_sequencer #(
     end else if (calc_stage == 3'd1) begin
       pairs_left <= ctx_pairs;
       pair_first <= 1'b1;
-    end else if (start && next_symbol[0]) begin
+    end else if (code_symbol && symbol_second) begin
       pairs_left <= pairs_left - 8'd1;
       pair_first <= 1'b0;
     end
@@ -324,11 +308,6 @@ module srch_sequencer #(
   end
 
   // SYMBOL TAGS
-  logic symbol_second;
-  logic symbol_sigma;
-  logic symbol_first_pair;
-  logic symbol_bank;
-  logic symbol_dwell_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
