@@ -174,9 +174,10 @@ class Result:
 # MODEL
 
 class Searcher:
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, symbols_from_frame_start=False):
         assert lanes % 2 == 0 and 24 <= lanes <= 32
         self.lanes = lanes
+        self.symbols_from_frame_start = symbols_from_frame_start
         self.hypotheses = 16 * lanes
         self._correlations = {}
 
@@ -370,6 +371,8 @@ class Searcher:
                 j0 = -((frame_chip + settings.window - bound) // SYMBOL_CHIPS)
                 if j0 % 2:
                     j0 += 1
+                if self.symbols_from_frame_start:
+                    j0 = max(j0, 0)
                 last = 2 * settings.pairs - 1
                 for s in range(last + 1):
                     j = j0 + s
