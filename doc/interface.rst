@@ -73,7 +73,9 @@ since its reset.
   frame start) and no half word was discarded. It changes nothing.
 - Any other strobe (early, late, or on the second sample of a chip) realigns the
   frame count to that sample, ends the running dwell without a report,
-  increments ``REALIGNS`` and starts a new dwell.
+  increments ``REALIGNS`` and starts a new dwell. The running dwell is the one
+  started last. A symbol whose processing has begun is finished, so a dwell
+  whose last symbol had begun is still scanned and reported.
 - With no further strobe the frame count wraps by itself every 38,400 chips.
 
 Search
@@ -120,21 +122,25 @@ Dwell scheduling
   aligning strobe, at a realigning strobe, or when the last symbol of the
   previous dwell begins processing.
 - The first symbol of a dwell is the first even symbol (smallest even *j*) with
-  *A* at or after a bound *B*. *B* is the aligning or realigning strobe's chip,
-  or else the first chip *A* of the previous dwell's last symbol. A smaller
-  window start therefore never reads chips that the sample buffer has already
-  overwritten, and a larger one skips ahead.
-- A symbol is processed once chip *A* + 8L + 255 has been written, the last chip
-  that any of its hypotheses needs. It takes ``SYMBOL_CYCLES`` core cycles (16
+  *A* at or after a bound *B*, and *j* may be negative. *B* is the aligning or
+  realigning strobe's chip, or else 256 chips after the first chip *A* of the
+  previous dwell's last symbol. Each symbol's chips are therefore complete at
+  least one symbol time after the previous symbol's, the searcher never falls
+  behind the samples, and a smaller window start never reads chips that the
+  sample buffer has already overwritten. A larger one skips ahead.
+- A symbol is processed once chip *A* + 8L + 255 has been written, one chip
+  after the last that any of its hypotheses needs. It takes ``SYMBOL_CYCLES`` core cycles (16
   lane groups), under 4,500 at L = 32, so the searcher keeps up with the 5,000
   cycles of a symbol and catches up after a change of window.
 - Code numbers are 0 to 8,191. After a write to ``CODE`` the block prepares the
-  new code's start state, which takes up to code number + 16 core cycles, and
+  new code's start state, which takes between code number and code
+  number + 16 core cycles, and
   ``STATUS.code_pending`` is high meanwhile. A dwell that starts while a code is
   pending keeps all settings of the previous dwell (code, window, dwell length,
   threshold and diversity ratio), so a report never mixes two settings. The
   first dwell that starts after the code is ready takes all current settings.
-  A second write to ``CODE`` restarts the preparation.
+  A second write to ``CODE`` restarts the preparation. Before the first dwell
+  after a reset the kept settings are the reset values.
 - A register write that reaches the core before a dwell's start applies to that
   dwell, including its detection and report, and one that reaches it later
   applies to the next. A write that meets a dwell start in the same cycle
@@ -173,7 +179,7 @@ word     bits     content
 1        31:24    dwell index, ``DWELLS`` before this dwell was counted (mod 256)
 1        23:21    0
 1        20:16    N, number of paths (0 to 16)
-1        15:8     dwell length *D* in pairs
+1        15:8     dwell length *D* in pairs, as used (1 for ``DWELL`` = 0)
 1        7:0      0
 2 + 3i   31:18    0
 2 + 3i   17:0     delay ``2W + h`` of path i in half-chips
@@ -241,7 +247,8 @@ any time.
   Every core register returns to its reset value: registers, counters, frame
   alignment, both profile banks' contexts and the report port. ``rpt_valid``,
   ``fwd_valid`` and ``fwd_frame`` go low at once, and a report in progress is
-  lost. Samples are neither forwarded nor stored until the synchronized reset
+  lost (the words already transferred are a prefix of it). Samples are neither
+  forwarded nor stored until the synchronized reset
   is released, on the second or third ``core_clk`` edge after ``core_rst_n``
   rises. A register request is held without ``reg_ack`` until the core is out
   of reset, and is then performed. A request that the core had performed before

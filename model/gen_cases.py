@@ -407,7 +407,7 @@ def case_window():
     channel = Channel(cells, frame_sample=START, noise=[(0, 1.5)], seed=51)
     case = Case("window", channel, 20000)
     case.strobe(START)
-    plan = [(largest, 1), (late, 1), (earlier, 1), (earlier, 6)]
+    plan = [(largest, 1), (late, 1), (earlier, 1), (earlier, 6), (20, 2), (300, 1), (300, 1), (60, 2)]
     write_settings(case, 20, window=plan[0][0], pairs=plan[0][1], threshold=0)
     threshold_event = {0: len(case.events) - 1}
     case.run()
@@ -422,10 +422,12 @@ def case_window():
         case.events[index] = (n, kind, address, profile_threshold(dwells[number], 4))
     case.run()
     assert case.dwells()[3].profile[0].max() == model.PROFILE_MAX
-    case = rebuild(case, end_after(case.dwells()[3]))
+    case = rebuild(case, end_after(case.dwells()[7]))
     case.comments += ["window 0xFFFF, then 200 chips before the frame length so the hypotheses cross "
                       "the frame end, then 1,000 chips earlier",
-                      "the last dwell of 6 pairs holds a strong path whose profile saturates"]
+                      "the dwell of 6 pairs holds a strong path whose profile saturates",
+                      "then windows 20, 300, 300 and 60 in dwells of 2, 1, 1 and 2 pairs, each starting "
+                      "a symbol after the previous dwell's last, so no lag builds up in the sample buffer"]
     return case
 
 

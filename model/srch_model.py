@@ -415,7 +415,7 @@ class Searcher:
                 dwell.outcome = "scanned"
                 dwell.profile = self.profile(dwell, words_i, words_q)
                 start = shift(dwell.symbols[-1][3], (0, 4))
-                bound = dwell.symbols[-1][1]
+                bound = dwell.symbols[-1][1] + SYMBOL_CHIPS
 
         sent = self._report_port(dwells, epoch_end, changes)
         return {"dwells": dwells, "strobes": strobes, "words": sent, "changes": changes}

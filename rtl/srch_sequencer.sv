@@ -160,7 +160,7 @@ module srch_sequencer #(
     end else begin
       dwell_trigger   <= restart_dwell || (start && start_last);
       dwell_by_strobe <= restart_dwell;
-      advance         <= start && !start_last && !restart_dwell;
+      advance         <= start && !restart_dwell;
     end
   end
 
