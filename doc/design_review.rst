@@ -114,8 +114,12 @@ named by its ``+test`` value.
      - The window start moved from 1,000 to 0 chips between dwells, and the
        next dwell read 456 chips that the buffer had already overwritten.
      - medium
-     - A dwell starts at the first even symbol whose first chip is not before
-       that of the previous dwell's last symbol.
+     - A dwell starts at the first even symbol whose first chip is at least
+       256 chips after that of the previous dwell's last symbol. The bound
+       without those 256 chips still let several window changes in short
+       dwells put processing a symbol behind per change, until a first chip
+       was overwritten (windows 20, 300, 300, 60 in dwells of 2, 1, 1, 2
+       pairs), so it was moved on by one symbol.
      - run ``window``
    * - S5
      - The diversity indicator had no defined sum, limit or value without
