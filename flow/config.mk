@@ -27,6 +27,8 @@ export ROW_SITE = unithd
 export MACRO_EDGE_INSET = 40
 export MACRO_WEST_INSET = 40
 export MACRO_SPACING = 60
+# Share of the core width east of the profile columns, for the detector and
+# report logic.
 export MACRO_EAST_SHARE = 0.1
 export MACRO_GRID = 6.9
 export MACRO_GRID_OFFSET = 0.8
@@ -49,7 +51,7 @@ export REGION_WEST = u_input.* u_sample_buffer.write_*
 export REGION_CORRELATOR = u_correlator.*
 export REGION_STTD = u_sttd.*
 export REGION_ENERGY = u_energy.*
-export REGION_EAST = u_detector.* u_report.*
+export REGION_EAST = u_detector.* u_report.* u_forward.fwd_*
 export RELAY_FIRST = u_forward.relay1*
 export RELAY_SECOND = u_forward.relay2*
 export RELAY_FENCE_DENSITY = 0.3
@@ -83,10 +85,14 @@ export SCAN_STRIPE = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Timing-driven placement only weights nets. Its own buffering strung the
+# reset net through some 40 buffers in series (1.7 ns short of recovery), so
+# the buffers are left to the repair stage.
 export PLACE_KEEP_RESIZE = 0
 export TIE_CELL = sky130_fd_sc_hd__conb_1
 export TIE_LO_PORT = LO
 export TIE_HI_PORT = HI
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
-export SETUP_MARGIN_NS = 0.0
+# Repair leaves some slack for legalization to spend.
+export SETUP_MARGIN_NS = 0.1
 export SETUP_TARGET_NS = -0.67

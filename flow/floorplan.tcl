@@ -110,26 +110,21 @@ proc snap {value pitch} {
 }
 
 # Column of each role: the first of a row is west, the rest end at the east
-# edge. South roles share the columns of the north row from its east end.
-set north_count [llength $north_roles]
+# edge. Columns step by the macro width and spacing rounded up to the met4
+# pitch, so that every gap keeps the spacing after snapping.
+set pitch 0.92
+set column_step [expr {ceil(($macro_width + $spacing) / $pitch) * $pitch}]
+set east_x [expr {floor(($east_edge - $macro_width) / $pitch) * $pitch}]
 array set column_x {}
-for {set index 0} {$index < $north_count} {incr index} {
-  set role [lindex $north_roles $index]
-  if {$index == 0} {
-    set column_x($role) $west_x
-  } else {
-    set from_east [expr {$north_count - 1 - $index}]
-    set column_x($role) [expr {$east_edge - ($from_east + 1) * $macro_width - $from_east * $spacing}]
-  }
-}
-set south_count [llength $south_roles]
-for {set index 0} {$index < $south_count} {incr index} {
-  set role [lindex $south_roles $index]
-  if {$index == 0} {
-    set column_x($role) $west_x
-  } else {
-    set from_east [expr {$south_count - 1 - $index}]
-    set column_x($role) [expr {$east_edge - ($from_east + 1) * $macro_width - $from_east * $spacing}]
+foreach roles [list $north_roles $south_roles] {
+  set count [llength $roles]
+  for {set index 0} {$index < $count} {incr index} {
+    set role [lindex $roles $index]
+    if {$index == 0} {
+      set column_x($role) [snap $west_x $pitch]
+    } else {
+      set column_x($role) [expr {$east_x - ($count - 1 - $index) * $column_step}]
+    }
   }
 }
 
@@ -157,7 +152,7 @@ foreach item [concat $::env(MACRO_NORTH) $::env(MACRO_SOUTH)] {
     error "no macro for role $role"
   }
   set y [expr {[lsearch -exact $north_roles $role] >= 0 ? $north_y : $south_y}]
-  set x [snap $column_x($role) 0.92]
+  set x $column_x($role)
   set inst $role_inst($role)
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

@@ -65,16 +65,16 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
+  # A falling-edge flop would have to lead its chain, which the order below
+  # does not do.
   set clock_pin [$inst findITerm CLK]
-  set falling 0
   if {$clock_pin eq "NULL"} {
-    set clock_pin [$inst findITerm CLK_N]
-    set falling 1
+    error "[$inst getName]: no rising-edge clock pin"
   }
   set port [clock_port [$clock_pin getNet]]
   set box [$inst getBBox]
   set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $falling]
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   if {$port eq $::env(SCAN_CLOCK_CORE)} {
     lappend core_flops $entry
   } elseif {$port eq $::env(SCAN_CLOCK_REG)} {
@@ -85,23 +85,34 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
-# Core flops are cut into columns of equal count from west to east, and
-# each column is walked in a serpentine from the south edge, where the scan
-# ports sit. Falling-edge flops come first in their chain.
+# Core flops are cut into columns of equal count from west to east. Each
+# column is walked north in a serpentine over its west half and back south
+# over its east half, so that both ends of the chain lie at the south edge
+# with the scan ports.
 set stripe $::env(SCAN_STRIPE)
-proc serpentine {flops stripe} {
+proc serpentine {flops stripe northward} {
   set keyed {}
   foreach entry $flops {
-    lassign $entry inst x y falling
+    lassign $entry inst x y
     set band [expr {int($y / $stripe)}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list [expr {1 - $falling}] $band $along $inst]
+    if {!$northward} {
+      set band [expr {-$band}]
+    }
+    lappend keyed [list $band $along $inst]
   }
   set order {}
-  foreach item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -real $keyed]]] {
-    lappend order [lindex $item 3]
+  foreach item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {
+    lappend order [lindex $item 2]
   }
   return $order
+}
+
+proc loop_order {flops stripe} {
+  set flops [lsort -index 1 -real $flops]
+  set half [expr {[llength $flops] / 2}]
+  return [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] $stripe 1] \
+    [serpentine [lrange $flops $half end] $stripe 0]]
 }
 
 set core_flops [lsort -index 1 -real $core_flops]
@@ -112,10 +123,10 @@ set core_chains $::env(SCAN_CHAINS_CORE)
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $core_count / $core_chains}]
   set last [expr {($chain + 1) * $core_count / $core_chains - 1}]
-  lappend chains [serpentine [lrange $core_flops $first $last] $stripe]
+  lappend chains [loop_order [lrange $core_flops $first $last] $stripe]
   lappend clocks $::env(SCAN_CLOCK_CORE)
 }
-lappend chains [serpentine $reg_flops $stripe]
+lappend chains [loop_order $reg_flops $stripe]
 lappend clocks $::env(SCAN_CLOCK_REG)
 
 # A synchronizer's first stage never drives a scan output: it trades places
@@ -238,6 +249,22 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   puts [format "scan: chain %d on %s, %d flops" $chain [lindex $clocks $chain] [llength $flops]]
 }
 close $chain_file
+
+# SCAN PINS
+# Each chain's ports move along the south edge to below its first and last
+# flop, because the ports carry a delay of most of the period and a chain
+# at the east end would otherwise return across the die.
+proc move_port {port inst} {
+  set box [$inst getBBox]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  place_pin -pin_name $port -layer $::env(PIN_LAYER_VER) -location [list $x 0] -force_to_die_boundary
+}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set flops [lindex $chains $chain]
+  move_port "scan_in\[$chain\]" [lindex $flops 0]
+  move_port "scan_out\[$chain\]" [lindex $flops end]
+}
 
 set tie [$block findInst scan_data_tie]
 remove_dead $tie
