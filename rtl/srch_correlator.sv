@@ -34,7 +34,7 @@ module srch_correlator #(
 );
 
   if (LANES % 2 != 0 || LANES < 24 || LANES > 32) begin : g_lanes_check
-    $error("srch_correlator: LANES must be even and within 24 to 32");
+    $fatal(1, "srch_correlator: LANES must be even and within 24 to 32");
   end
 
   localparam int HALF   = LANES / 2;

@@ -61,7 +61,7 @@ module srch_sequencer #(
   // LANES must be even, so every lane group starts on the first sample of a
   // chip word and the fixed lane taps hold.
   if (LANES % 2 != 0 || LANES < 24 || LANES > 32) begin : g_lanes_check
-    $error("srch_sequencer: LANES must be even and within 24 to 32");
+    $fatal(1, "srch_sequencer: LANES must be even and within 24 to 32");
   end
 
   localparam int HALF  = LANES / 2;
