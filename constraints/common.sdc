@@ -65,17 +65,19 @@ set_output_delay {*}$reg -max 9.0 $answers
 set_output_delay {*}$reg -min 0.0 $answers
 
 # SCAN CHAINS, SOUTH EDGE
-# Chains 0 to 6 shift on core_clk and chain 7 on reg_clk. The tester is given a quarter of the shift
-# period on each side, which also holds at the functional periods during capture.
+# Chains 0 to 6 shift on core_clk and chain 7 on reg_clk. The tester gets a quarter of the chain
+# clock's period on each side, 10 ns while shifting at 25 MHz.
+set core_scan [expr {$core_period / 4}]
+set reg_scan [expr {$reg_period / 4}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 10.0 $core_scan_in
+set_input_delay {*}$core -max $core_scan $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
-set_output_delay {*}$core -max 10.0 $core_scan_out
+set_output_delay {*}$core -max $core_scan $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$reg -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$reg -max $reg_scan [get_ports {scan_in[7]}]
 set_input_delay {*}$reg -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$reg -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$reg -max $reg_scan [get_ports {scan_out[7]}]
 set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[7]}]
 
 # ASYNCHRONOUS RESETS
