@@ -84,11 +84,12 @@ export SYNC_FIRST_STAGE = *.meta*
 export SCAN_STRIPE = 20
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45
 # Timing-driven placement only weights nets. Its own buffering strung the
 # reset net through some 40 buffers in series (1.7 ns short of recovery), so
 # the buffers are left to the repair stage.
 export PLACE_KEEP_RESIZE = 0
+export REGION_ADOPT_MARGIN = 10
 export TIE_CELL = sky130_fd_sc_hd__conb_1
 export TIE_LO_PORT = LO
 export TIE_HI_PORT = HI

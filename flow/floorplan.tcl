@@ -188,7 +188,15 @@ foreach roles [list $north_roles $south_roles] {
 }
 
 # HALOS AND TAPS
+# The halo is a hard placement blockage as well as a gap in the rows, so
+# that global placement leaves no cell on a macro edge for the legalizer to
+# carry away.
 set halo $::env(MACRO_HALO)
+foreach inst $macros {
+  odb::dbBlockage_create $block \
+    [expr {round(([macro_edge $inst xMin] - $halo) * $dbu)}] [expr {round(([macro_edge $inst yMin] - $halo) * $dbu)}] \
+    [expr {round(([macro_edge $inst xMax] + $halo) * $dbu)}] [expr {round(([macro_edge $inst yMax] + $halo) * $dbu)}]
+}
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
 

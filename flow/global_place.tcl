@@ -274,3 +274,4 @@ if {[$block findInst scan_data_tie] ne "NULL"} {
 
 write_db $::env(STAGE_DIR)/srch.odb
 write_def $::env(STAGE_DIR)/srch.def
+write_verilog $::env(STAGE_DIR)/srch.v

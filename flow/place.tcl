@@ -33,7 +33,14 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
 # Tie cells abutting some cells break npc.2, so they get a site of room on
 # each side.
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-adopt_region_cells [ord::get_db_block]
+adopt_region_cells [ord::get_db_block] $::env(REGION_ADOPT_MARGIN)
+detailed_placement
+
+# Legalization stretches a few nets past their slew limit. A second repair
+# mends them, and its buffers are legalized in turn.
+estimate_parasitics -placement
+repair_design
+adopt_region_cells [ord::get_db_block] $::env(REGION_ADOPT_MARGIN)
 detailed_placement
 check_placement -verbose
 
