@@ -253,17 +253,47 @@ close $chain_file
 # SCAN PINS
 # Each chain's ports move along the south edge to below its first and last
 # flop, because the ports carry a delay of most of the period and a chain
-# at the east end would otherwise return across the die.
-proc move_port {port inst} {
-  set box [$inst getBBox]
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  place_pin -pin_name $port -layer $::env(PIN_LAYER_VER) -location [list $x 0] -force_to_die_boundary
+# at the east end would otherwise return across the die. Each port takes
+# the nearest met2 track that is clear of the other pins.
+set die [$block getDieArea]
+set taken {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin] && ![string match scan_* [$bterm getName]]} {
+    lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set track_pitch [expr {round(0.46 * $dbu)}]
+set track_offset [expr {round(0.23 * $dbu)}]
+set clearance [expr {3 * $track_pitch}]
+proc free_track {x taken pitch offset clearance} {
+  set base [expr {round(double($x - $offset) / $pitch)}]
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach candidate [list [expr {$base + $step}] [expr {$base - $step}]] {
+      set track [expr {$offset + $candidate * $pitch}]
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $track) < $clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $track
+      }
+    }
+  }
+  error "no free track near $x"
 }
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops [lindex $chains $chain]
-  move_port "scan_in\[$chain\]" [lindex $flops 0]
-  move_port "scan_out\[$chain\]" [lindex $flops end]
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] inst [list [lindex $flops 0] [lindex $flops end]] {
+    set box [$inst getBBox]
+    set x [free_track [expr {([$box xMin] + [$box xMax]) / 2}] $taken $track_pitch $track_offset $clearance]
+    lappend taken $x
+    place_pin -pin_name $port -layer $::env(PIN_LAYER_VER) -location [list [expr {double($x) / $dbu}] 0] \
+      -force_to_die_boundary
+  }
 }
 
 set tie [$block findInst scan_data_tie]

@@ -6,6 +6,7 @@ export SDC_FILE ?= constraints/func.sdc
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
+SDC_DEPS = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc)
 KIT_VIEWS = $(MACRO_LEF) $(MACRO_LIB) $(DONT_USE_CELLS) $(APPROVED_CELLS)
 STAGE_DEPS = flow/config.mk flow/stages.mk $(KIT_VIEWS)
 
@@ -31,10 +32,10 @@ $(BUILD_DIR)/pdn/srch.odb: $(BUILD_DIR)/floorplan/srch.odb flow/pdn.tcl $(STAGE_
 $(BUILD_DIR)/scan/srch.odb: $(BUILD_DIR)/pdn/srch.odb flow/scan.tcl flow/scan_twin.tcl $(STAGE_DEPS)
 	$(call run_stage,scan,$<)
 
-$(BUILD_DIR)/global_place/srch.odb: $(BUILD_DIR)/scan/srch.odb flow/global_place.tcl $(SDC_FILE) $(STAGE_DEPS)
+$(BUILD_DIR)/global_place/srch.odb: $(BUILD_DIR)/scan/srch.odb flow/global_place.tcl $(SDC_DEPS) $(STAGE_DEPS)
 	$(call run_stage,global_place,$<)
 
-$(BUILD_DIR)/place/srch.odb: $(BUILD_DIR)/global_place/srch.odb flow/place.tcl flow/regions.tcl $(SDC_FILE) $(STAGE_DEPS)
+$(BUILD_DIR)/place/srch.odb: $(BUILD_DIR)/global_place/srch.odb flow/place.tcl flow/regions.tcl $(SDC_DEPS) $(STAGE_DEPS)
 	$(call run_stage,place,$<)
 
 # PICTURE AND TARGET CHECK
