@@ -77,7 +77,9 @@ export PDN_MET5_OFFSET = 13.6
 export SCAN_ENABLE = scan_en
 export TEST_PORTS = scan_en test_mode
 export SCAN_CHAINS_CORE = 7
-export SCAN_CHAIN_MAX = 600
+# The eight scan ports of the interface carry 7,504 core flops in seven chains,
+# so a core chain holds about 1,072 flops (43 us of shift at 25 MHz).
+export SCAN_CHAIN_MAX = 1100
 export SCAN_CLOCK_CORE = core_clk
 export SCAN_CLOCK_REG = reg_clk
 export SYNC_FIRST_STAGE = *.meta*
