@@ -215,21 +215,21 @@ Registers
 Addresses are word addresses. An address not listed reads 0, and a write to it
 or to a read-only register is acknowledged and ignored. Unused bits read 0.
 
-=======  ================  ====  =========  ============================================
-address  name              type  reset      content
-=======  ================  ====  =========  ============================================
-0x00     ``CODE``          RW    0          [12:0] scrambling code number
-0x01     ``WINDOW``        RW    0          [15:0] window start *W* in chips
-0x02     ``DWELL``         RW    1          [7:0] pairs per dwell; 0 acts as 1
-0x03     ``THRESHOLD``     RW    0          [31:0] combined-energy threshold
-0x04     ``DIVERSITY``     RW    2          [3:0] ``RATIO``, diversity limit in eighths
-0x10     ``STATUS``        RO    0          [0] aligned, [1] code_pending, [2] report_busy
-0x11     ``ACTIVE_CODE``   RO    0          [12:0] code number of the dwell last started
-0x12     ``REALIGNS``      RO    0          [15:0] realigning strobes, saturating
-0x13     ``DROPS``         RO    0          [15:0] dropped reports, saturating
-0x14     ``DWELLS``        RO    0          [15:0] scanned dwells, wrapping
-0x15     ``SYMBOL_CYCLES`` RO    0          [15:0] core cycles taken by the last symbol
-=======  ================  ====  =========  ============================================
+=======  ==================  ====  =========  ============================================
+address  name                type  reset      content
+=======  ==================  ====  =========  ============================================
+0x00     ``CODE``            RW    0          [12:0] scrambling code number
+0x01     ``WINDOW``          RW    0          [15:0] window start *W* in chips
+0x02     ``DWELL``           RW    1          [7:0] pairs per dwell; 0 acts as 1
+0x03     ``THRESHOLD``       RW    0          [31:0] combined-energy threshold
+0x04     ``DIVERSITY``       RW    2          [3:0] ``RATIO``, diversity limit in eighths
+0x10     ``STATUS``          RO    0          [0] aligned, [1] code_pending, [2] report_busy
+0x11     ``ACTIVE_CODE``     RO    0          [12:0] code number of the dwell last started
+0x12     ``REALIGNS``        RO    0          [15:0] realigning strobes, saturating
+0x13     ``DROPS``           RO    0          [15:0] dropped reports, saturating
+0x14     ``DWELLS``          RO    0          [15:0] scanned dwells, wrapping
+0x15     ``SYMBOL_CYCLES``   RO    0          [15:0] core cycles taken by the last symbol
+=======  ==================  ====  =========  ============================================
 
 RW registers read back the value last written, masked to their fields.
 ``report_busy`` is high from the hand-over of a report until its last word has

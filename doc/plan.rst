@@ -9,31 +9,152 @@ indicator. It is one flat level in sky130hd at 75 MHz with seven
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The behaviour at the ports is in
 the interface specification (``doc/interface.rst``).
 
+Data flow and cycle budget
+--------------------------
+
+Samples arrive at 7.68 Msps, one pair of samples per chip every 19.53 core
+cycles. ``srch_input`` pairs them into 24-bit chip words, which are written on
+port 0 of the sample buffer and forwarded east through two relay registers. A
+symbol is 256 chips, 5,000 core cycles.
+
+The sequencer starts a symbol once its last needed chip (chip *A* + 8L + 255)
+is in the buffer. The correlator then runs 16 lane groups. Each group reads
+``LANES/2`` words to fill the delay line and 256 more while all lanes
+accumulate, then hands its results to the drain and starts the next group.
+
+=============================  ==========================================
+item                           value at ``LANES`` = 32
+=============================  ==========================================
+hypotheses per symbol          16 x 32 = 512 (256 chips)
+cycles per group               256 + 15 fill + turnaround
+cycles per symbol              about 4,400 (``SYMBOL_CYCLES``), limit 4,500
+cycles left per symbol         about 600, for the last group's drain
+result drain                   one result per 4 cycles, 128 of about 275 cycles
+prev accesses per hypothesis   2 (write on the first symbol, read on the second)
+profile accesses               2 per hypothesis and macro (read, write)
+detector scan                  512 cycles plus pipeline, once per dwell
+=============================  ==========================================
+
+The buffer holds 1,024 chips. A symbol needs chips *A* to *A* + 511 and is
+processed while chips up to about *A* + 736 arrive, so the oldest chip kept
+(*A* - 288) is never one it needs. The dwell-start rule keeps the same margin
+after a change of window.
+
+Word widths follow from the sample format. A despread chip lies within
++-64, so the coherent sum of 256 chips lies within +-16,384 (16 bits). The
+antenna estimates are 17 bits and each energy fits 32 bits unsigned
+(at most 2 x 32,768^2 = 2^31). Profiles saturate at 2^32 - 1.
+
+Clocks and modes
+----------------
+
+==============  ========  ==========  ==========  ================================================
+clock           port      ``func``    ``shift``   reaches
+==============  ========  ==========  ==========  ================================================
+``core_clk``    south     13.333 ns   40 ns       all datapath logic, ``clk0`` of all SRAMs,
+                                                  ``clk1`` of ``sbuf0`` and ``sbuf1``
+``reg_clk``     north     20 ns       40 ns       register-port front end only
+==============  ========  ==========  ==========  ================================================
+
+- The clocks are asynchronous. The register port crosses with a request level
+  and an acknowledge level, each through a two-flop synchronizer, and the held
+  fields and read data are qualified by those levels.
+- Resets are asserted asynchronously and released through a synchronizer in
+  each domain. In ``test_mode`` the synchronizer is bypassed.
+- In ``shift`` both clocks run at 25 MHz from their own pins with
+  ``scan_en`` and ``test_mode`` high. Capture is timed in ``func``.
+- Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in both modes.
+  Setup and hold are timed at ss_100C_1v60 and ff_n40C_1v95, power at
+  tt_025C_1v80. Derates are 5% on cells and nets and 10% on the SRAMs, whose
+  Liberty is typical only, so SRAM figures are estimates.
+
+Timing budgets
+--------------
+
+========================================  ============================================
+path                                      budget
+========================================  ============================================
+core register to register                 13.333 - 0.4 = 12.93 ns, 5% derate
+SRAM read to capture register             half a period, 6.67 ns, less clock-to-output
+                                          and setup (read data follows the falling edge)
+west input to first register              13.333 - 5.3 - 0.4 = 7.63 ns
+last register to ``fwd_*``                13.333 - 6.0 - 0.4 = 6.93 ns
+last register to ``rpt_data``             13.333 - 6.7 - 0.4 = 6.23 ns
+``rpt_ready`` to first register           13.333 - 6.0 - 0.4 = 6.93 ns
+register port in                          20 - 8 - 0.4 = 11.6 ns
+register port out                         20 - 9 - 0.4 = 10.6 ns
+========================================  ============================================
+
+Port budgets count from the mean clock arrival at the registers. Each SRAM
+read is captured in a register within 100 um of the macro pins, with no logic
+between.
+
+Floorplan
+---------
+
+Utilization is the floorplan's: all instance area, macros included, over the
+core area, from the scan-replaced netlist before taps and buffering. At 34,000
+cells of about 11 um^2 with scan flops (0.37 mm^2) and seven macros of
+683.1 x 416.5 um (1.99 mm^2), 45% gives about 5.25 mm^2, so a core of about
+3,970 x 1,320 um at 3:1. The height also follows from the macro rows:
+40 + 416.5 + 400 + 416.5 + 40 um is 1,313 um.
+
+.. code-block:: text
+
+   north  [sbuf0 MX]  reg port   [prev R0]  [prof2a R0]  [prof2b R0]
+          input,      correlator bank   STTD     energy unit       detector,
+   west   write       delay line, lanes unit                       report,    east
+   pins   logic                                                    fwd out    pins
+   south  [sbuf1 R0]  clock, scan pins        [prof1a MX]  [prof1b MX]
+
+- Each SRAM's data bus faces the band. The sample buffers' ``dout1`` faces the
+  band and their ``din0`` the edge channel. The other five use port 0 only,
+  with ``din0`` and ``dout0`` toward the band.
+- Macros stand about 40 um inside the north and south core edges, at least
+  60 um apart, with about 40 um between the sample buffers and the west edge
+  for their write controls.
+- Placement regions follow the data flow, and the forward path's two relay
+  registers are fenced at about one third and two thirds of the length, so
+  no stage of it spans more than 1,400 um.
+- The code chips and lane controls reach the lanes through a registered tree
+  with one copy for every four lanes, because no buffer above drive 8 is
+  approved.
+- Signals use met1 to met4, and li1 only inside cells, because the SRAM LEF
+  does not obstruct li1. Nothing is routed on met5.
+
+Power
+-----
+
+met1 rails, met4 vertical and met5 horizontal straps cover the core. The met5
+straps cross each SRAM's met4 ``vccd1`` and ``vssd1`` stripes, which join
+``VPWR`` and ``VGND``. The block's supply pins are its met5 straps. Static drop
+is held to 3% of 1.8 V (54 mV) with 5 mW assumed per SRAM.
+
 Units
 -----
 
-=====================  ========================================================
-module                 work
-=====================  ========================================================
-``srch``               top level, reset synchronizers, scan ports
-``srch_input``         input register at the west pins, pairs samples into chip words
-``srch_forward``       two relay registers and the output register of the forward path
-``srch_sample_buffer`` 1,024-chip circular buffer over ``sbuf0`` and ``sbuf1``
-``srch_code_gen``      downlink scrambling code, code preparation, 256-chip jump
-``srch_sequencer``     chip and frame counts, dwell and symbol scheduling, lane-group control
-``srch_correlator``    shared delay line, code distribution, result drain
-``srch_lane``          one lane's despreading and coherent accumulation
-``srch_sttd``          first-symbol store in ``prev``, antenna separation
-``srch_energy``        squares, profile accumulation in ``prof1a/b`` and ``prof2a/b``
-``srch_detector``      profile scan, threshold, sorted list of 16, diversity sums
-``srch_report``        report copy and the ``rpt_*`` valid/ready port
-``srch_reg_port``      register-port front end on ``reg_clk``
-``srch_registers``     core-side register file and handshake
-``srch_sram``          SRAM macro wrapper
-``srch_clock_gate``    ``sdlclkp`` clock gate wrapper
-``srch_sync``          two-flop synchronizer
-``srch_reset_sync``    reset synchronizer with test-mode bypass
-=====================  ========================================================
+======================  =======================================================
+module                  work
+======================  =======================================================
+``srch``                top level, reset synchronizers, scan ports
+``srch_input``          input register at the west pins, pairs samples into chip words
+``srch_forward``        two relay registers and the output register of the forward path
+``srch_sample_buffer``  1,024-chip circular buffer over ``sbuf0`` and ``sbuf1``
+``srch_code_gen``       downlink scrambling code, code preparation, 256-chip jump
+``srch_sequencer``      chip and frame counts, dwell and symbol scheduling, lane-group control
+``srch_correlator``     shared delay line, code distribution, result drain
+``srch_lane``           one lane's despreading and coherent accumulation
+``srch_sttd``           first-symbol store in ``prev``, antenna separation
+``srch_energy``         squares, profile accumulation in ``prof1a/b`` and ``prof2a/b``
+``srch_detector``       profile scan, threshold, sorted list of 16, diversity sums
+``srch_report``         report copy and the ``rpt_*`` valid/ready port
+``srch_reg_port``       register-port front end on ``reg_clk``
+``srch_registers``      core-side register file and handshake
+``srch_sram``           SRAM macro wrapper
+``srch_clock_gate``     ``sdlclkp`` clock gate wrapper
+``srch_sync``           two-flop synchronizer
+``srch_reset_sync``     reset synchronizer with test-mode bypass
+======================  =======================================================
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
