@@ -135,6 +135,10 @@ clean:
 $(OUT) $(STAMPS) $(KIT) $(SYNTH_DIR):
 	mkdir -p $@
 
+# The commands that tools/tools.mk names, for the CI script's tool check
+print-tools:
+	@echo $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(EQUIV)) $(firstword $(SIM))
+
 FORCE:
 
-.PHONY: all kit synth eqcheck ci signoff bench clean FORCE
+.PHONY: print-tools all kit synth eqcheck ci signoff bench clean FORCE
