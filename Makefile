@@ -113,9 +113,24 @@ CI_FLOORPLAN_CHECK ?= check_floorplan
 ci:
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,mutants -j $(THREADS) --out $(OUT)/signoff/ci
 	$(MAKE) $(CI_PLACE)
+	$(MAKE) check_constraints CHECK_DB=$(OUT)/$(CI_PLACE)/srch.odb
 	$(MAKE) eqcheck EQ_NETLIST=$(CI_NETLIST) EQ_SCAN=$(CI_SCAN)
 	$(SIGNOFF) run signoff/srch.toml --early $(CI_DEF) -j $(THREADS) --out $(OUT)/signoff/early
 	$(MAKE) $(CI_FLOORPLAN_CHECK)
+
+# CONSTRAINT CHECK
+# Each mode's constraints on the placed database: a name that matches nothing or an unconstrained
+# endpoint fails, and so does a log that the check can't read to its end.
+CHECK_DB ?= $(OUT)/place/srch.odb
+CHECK_MODES := func shift
+
+check_constraints: $(CHECK_DB)
+	@mkdir -p $(OUT)/checks
+	@for mode in $(CHECK_MODES); do \
+	  CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/$$mode.sdc LIB_FILES="$(SLOW_LIB) $(KIT_SRAM_LIB)" \
+	    $(PNR) -exit -no_init scripts/check_constraints.tcl > $(OUT)/checks/constraints_$$mode.log 2>&1; \
+	  $(PYTHON) scripts/check_log.py $(OUT)/checks/constraints_$$mode.log || exit 1; \
+	done
 
 # SIGN-OFF
 # FLOW_RESULTS comes from flow/stages.mk and holds every file that signoff/srch.toml names.
@@ -141,4 +156,4 @@ print-tools:
 
 FORCE:
 
-.PHONY: print-tools all kit synth eqcheck ci signoff bench clean FORCE
+.PHONY: print-tools check_constraints all kit synth eqcheck ci signoff bench clean FORCE
