@@ -246,20 +246,26 @@ def rebuild(case, count):
     return fresh
 
 
+STRADDLE = 1 << 27
+
+
 def case_sttd():
     rng = np.random.default_rng(21)
     paths = spread_paths(rng, 20, 0, 500, 1.6, even=True)
     sttd_on = lambda symbol: 1 if (symbol // 2) % 2 == 0 else 0
     quiet = (START + 2 * 1024 - 8, START + 2 * 1792 + 8)
-    channel = Channel([Cell(48, paths, sttd_on)], frame_sample=START,
-                      noise=[(0, 1.0), (quiet[0], 0.0), (quiet[1], 1.0)], seed=22)
-    case = Case("sttd", channel, 60000)
+    # Dwell 5 adds two strong paths whose combined energies lie just below and
+    # just above 2^27, so bit 27 alone decides their order.
+    strong = Cell(48, [Path(120, 8.3), Path(400, 8.34)], active=lambda symbol: 1 if 10 <= symbol <= 11 else 0)
+    channel = Channel([Cell(48, paths, sttd_on), strong], frame_sample=START,
+                      noise=[(0, 1.0), (quiet[0], 0.0), (quiet[1], 1.0), (START + 2 * 2560 - 8, 0.0)], seed=22)
+    case = Case("sttd", channel, 70000)
     case.write(20, CODE, 48)
     case.write(20, DIVERSITY, 6)
     case.strobe(START)
     case.run()
-    dwells = case.dwells()[:5]
-    above = [30, 24, None, 20, 28]
+    dwells = case.dwells()[:6]
+    above = [30, 24, None, 20, 28, 20]
     for number, dwell in enumerate(dwells):
         if above[number] is None:
             combined = np.sort(dwell.profile[0] + dwell.profile[1])[::-1]
@@ -268,10 +274,14 @@ def case_sttd():
             threshold = profile_threshold(dwell, above[number])
         case.write(30 if number == 0 else inside(dwells[number - 1]), THRESHOLD, threshold)
     case.run()
-    case = rebuild(case, end_after(case.dwells()[4]))
-    case.comments += ["20 paths on code 48 with even delays, STTD on in dwells 0, 2 and 4 and off in 1 and 3",
+    case = rebuild(case, end_after(case.dwells()[5]))
+    combined = dwells[5].profile[0].astype(np.int64) + dwells[5].profile[1].astype(np.int64)
+    if not (STRADDLE - (1 << 24) < combined[120] < STRADDLE <= combined[400] < STRADDLE + (1 << 21)):
+        raise model.Undecided(f"dwell 5 energies {combined[120]} and {combined[400]} do not straddle 2^27")
+    case.comments += ["20 paths on code 48 with even delays, STTD on in dwells 0, 2 and 4 and off in 1, 3 and 5",
                       "dwell 2 is noiseless, so both samples of a chip agree and every path gives a tie",
-                      "its threshold equals the 12th largest combined energy, DIVERSITY is 6"]
+                      "its threshold equals the 12th largest combined energy, DIVERSITY is 6",
+                      "dwell 5 is noiseless with two more paths whose combined energies straddle 2^27"]
     return case
 
 
@@ -491,8 +501,11 @@ def case_strobe():
     case.run()
     fresh = [d for d in case.dwells() if d.start[0] > sample_cycle(second)]
     reset_at = strobe_slot(fresh[1], 0)
+    # The path at hypothesis 0 after the second strobe reads the strobe's own
+    # sample, which must open the word in place of the discarded half word.
     paths = [Path(30, 2 + 1j), Path(200, -1.5 + 2j),
              Path(early - START + 80, 2 - 1j), Path(early - START + 301, -2 - 1j),
+             Path(second - START, 2.5 - 1.5j),
              Path(second - START + 60, 1.5 + 2j), Path(second - START + 411, 2 + 0.5j)]
     case.channel = Channel([Cell(0, paths)], frame_sample=START, noise=[(0, 1.5)], seed=71)
     case = rebuild(case, reset_at + 1600)
