@@ -43,6 +43,10 @@ content_stamp = $(eval $(call content_stamp_rule,$(1),$(2),$(3)))
 
 include tools/tools.mk
 -include tools/sim.mk
+
+# SCAN SHIFT AND FOUR-STATE RESET
+CHECK_DIR := $(OUT)/checks
+include tools/check.mk
 -include flow/stages.mk
 
 # KIT
@@ -117,6 +121,8 @@ ci:
 	$(MAKE) eqcheck EQ_NETLIST=$(CI_NETLIST) EQ_SCAN=$(CI_SCAN)
 	$(SIGNOFF) run signoff/srch.toml --early $(CI_DEF) -j $(THREADS) --out $(OUT)/signoff/early
 	$(MAKE) $(CI_FLOORPLAN_CHECK)
+	$(MAKE) scan_shift SCAN_NETLIST=$(CI_NETLIST)
+	$(MAKE) reset_x
 
 # CONSTRAINT CHECK
 # Each mode's constraints on the placed database: a name that matches nothing or an unconstrained

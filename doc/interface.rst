@@ -48,8 +48,8 @@ Samples and forwarding
 ----------------------
 
 Samples arrive at two per chip (7.68 Msps, one every 9.77 core cycles on
-average). ``smp_valid`` is high for one cycle per sample, and ``smp_frame`` is
-read only together with it. A sample presented in core cycle *n* appears on the
+average, never closer than 9 cycles). ``smp_valid`` is high for one cycle per
+sample, and ``smp_frame`` is read only together with it. A sample presented in core cycle *n* appears on the
 ``fwd_*`` outputs in cycle *n* + 4, with its valid and frame flags, whatever
 the searcher is doing. Forwarding never stalls and drops no sample. While the
 core is in reset ``fwd_valid`` and ``fwd_frame`` are low.
