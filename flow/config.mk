@@ -5,6 +5,12 @@ export SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
 export SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
+export CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export MACRO_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(MACRO_MASTER).gds
 
 # Run-time copies made by the synthesis build: the SRAM view without the
 # address-pin slew limit, its LEF with antenna gate areas, and the cell lists.
@@ -15,6 +21,10 @@ export MACRO_LIB = $(KIT_DIR)/$(MACRO_MASTER).lib
 export APPROVED_CELLS = $(KIT_DIR)/approved.txt
 export DONT_USE_CELLS = $(KIT_DIR)/dont_use.txt
 export LIB_FILES = $(SLOW_LIB) $(MACRO_LIB)
+# Approved cells that the flow must not insert: the probe buffers have their
+# output on met5, above the signal layers, and the lpflow cells need supplies
+# that this block does not have.
+export FLOW_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 export THREADS ?= 4
 
@@ -52,6 +62,8 @@ export REGION_CORRELATOR = u_correlator.*
 export REGION_STTD = u_sttd.*
 export REGION_ENERGY = u_energy.*
 export REGION_EAST = u_detector.* u_report.* u_forward.fwd_*
+# Width of the band west of the east macro column that the east region takes
+export REGION_EAST_BAND = 300
 export RELAY_FIRST = u_forward.relay1*
 export RELAY_SECOND = u_forward.relay2*
 export RELAY_FENCE_DENSITY = 0.3
@@ -87,6 +99,10 @@ export SCAN_STRIPE = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+# Sites of padding on each side of the detector and report cells in global
+# placement, which spreads their wires over more tracks
+export PLACE_PADDED_CELLS = u_detector.* u_report.*
+export PLACE_PADDING = 2
 # Timing-driven placement only weights nets. Its own buffering strung the
 # reset net through some 40 buffers in series (1.7 ns short of recovery), so
 # the buffers are left to the repair stage.
@@ -99,3 +115,34 @@ export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 # Repair leaves some slack for legalization to spend.
 export SETUP_MARGIN_NS = 0.1
 export SETUP_TARGET_NS = -0.67
+
+# CLOCK TREE
+# The tree takes its cells from the libraries less the don't-use list. A
+# bound on all skew, with a reserve for routing, keeps the port registers and
+# SRAM clock pins close to the mean arrival.
+export CTS_MAX_SKEW_NS = 0.3
+export HOLD_CELL = sky130_fd_sc_hd__dlygate4sd3_1
+export HOLD_SLACK_MARGIN = 0.1
+export MACRO_CLOCK = core_clk
+export MACRO_CLOCK_PINS = clk0 clk1
+
+# GLOBAL ROUTE
+export GRT_LAYER_ADJUSTMENTS = met1 0.35 met2 0.3 met3 0.1 met4 0.1
+export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+export ANTENNA_RATIO_MARGIN = 30
+
+# DETAILED ROUTE
+export ROUTE_THREADS = 8
+
+# FILL AND FINAL
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# ENGINEERING CHANGE
+# With FLOW_ECO = 1 the routed and filled database passes through the
+# engineering change before the final stage. ECO_SPEF_DIR names a sign-off
+# run's parasitics folder to repair against, or is empty for the flow's own
+# extraction.
+export FLOW_ECO = 0
+export ECO_SPEF_DIR =
+export ECO_SPEF_SLOW = ss_100C_1v60.spef
+export ECO_SPEF_FAST = ff_n40C_1v95.spef

@@ -311,11 +311,20 @@ unit_region $block $dbu correlator INCLUSIVE \
   [list $west_end $core_lly [macro_edge $prev xMin] $band_high] $::env(REGION_CORRELATOR) $relay_boxes
 unit_region $block $dbu sttd INCLUSIVE \
   [list [macro_edge $prev xMin] $core_lly [macro_edge $prev xMax] $band_high] $::env(REGION_STTD) $relay_boxes
+# The detector and report logic is dense in wires, so the east region also
+# takes the east end of the band between the last profile banks.
+set east_x [macro_edge $energy_east xMax]
+set east_band_x [expr {$core_llx + round(($east_x - $::env(REGION_EAST_BAND) - $core_llx) / $site_width) * $site_width}]
 unit_region $block $dbu energy INCLUSIVE \
-  [list [macro_edge $energy_west xMin] $band_low [macro_edge $energy_east xMax] $band_high] \
+  [list [macro_edge $energy_west xMin] $band_low $east_band_x $band_high] \
   $::env(REGION_ENERGY) $relay_boxes
 unit_region $block $dbu east INCLUSIVE \
-  [list [macro_edge $energy_east xMax] $core_lly $core_urx $core_ury] $::env(REGION_EAST) $relay_boxes
+  [list $east_x $core_lly $core_urx $core_ury] $::env(REGION_EAST) $relay_boxes
+if {$::env(REGION_EAST_BAND) > 0} {
+  odb::dbBox_create [$block findRegion east] [expr {round($east_band_x * $dbu)}] [expr {round($band_low * $dbu)}] \
+    [expr {round($east_x * $dbu)}] [expr {round($band_high * $dbu)}]
+  puts [format "floorplan: region east also %.1f %.1f %.1f %.1f" $east_band_x $band_low $east_x $band_high]
+}
 
 # LAYERS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -16,6 +16,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL PLACEMENT
+# The detector and report logic is dense in wires and gathers into a tight
+# cluster at the east edge, where global routing overflowed. Padding its
+# cells spreads it over more tracks.
+set padded {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pattern $::env(PLACE_PADDED_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend padded [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $padded] > 0} {
+  set_placement_padding -instances [get_cells $padded] -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)
 

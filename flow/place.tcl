@@ -12,7 +12,7 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports $::env(TEST_PORTS)]
 source $::env(SET_RC_TCL)
 set dont_use [split [string trim [read [open $::env(DONT_USE_CELLS)]]] "\n"]
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $::env(FLOW_DONT_USE)]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -40,3 +40,24 @@ proc adopt_region_cells {block margin_um} {
   }
   puts "regions: $adopted free cells joined the region they stand in or touch"
 }
+
+# Clock and repair buffers join no group, and the legalizer keeps cells that
+# are no members out of inclusive regions. Left in place after placement, the
+# regions leave the tree builder room only between them.
+proc drop_regions {block} {
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $inst
+    }
+  }
+  set count 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr count
+  }
+  puts "regions: $count removed"
+}

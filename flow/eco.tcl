@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] report.tcl]
+set_thread_count $::env(ROUTE_THREADS)
+
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+read_liberty -corner slow $::env(MACRO_LIB)
+read_liberty -corner fast $::env(FAST_LIB)
+read_liberty -corner fast $::env(MACRO_LIB)
+read_db $::env(PREVIOUS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $::env(TEST_PORTS)]
+source $::env(SET_RC_TCL)
+set dont_use [split [string trim [read [open $::env(DONT_USE_CELLS)]]] "\n"]
+set_dont_use [concat $dont_use $::env(FLOW_DONT_USE)]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# PARASITICS
+# The sign-off run's own extraction, where one is given, so that the repair
+# sees the misses that sign-off reports.
+if {$::env(ECO_SPEF_DIR) ne ""} {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_FAST)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+# PLACES BEFORE THE REPAIR
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# WIRES OF TOUCHED NETS
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name [array names before] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts "eco: $name removed"
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ROUTE AND FILL
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(STAGE_DIR)/drc.rpt -verbose 1
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(STAGE_DIR)/srch.odb
+write_def $::env(STAGE_DIR)/srch.def
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+stage_report $::env(STAGE_DIR) "engineering change, extracted parasitics"

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] report.tcl]
+set_thread_count $::env(THREADS)
+
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+read_liberty -corner slow $::env(MACRO_LIB)
+read_liberty -corner fast $::env(FAST_LIB)
+read_liberty -corner fast $::env(MACRO_LIB)
+read_db $::env(PREVIOUS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $::env(TEST_PORTS)]
+source $::env(SET_RC_TCL)
+set dont_use [split [string trim [read [open $::env(DONT_USE_CELLS)]]] "\n"]
+set_dont_use [concat $dont_use $::env(FLOW_DONT_USE)]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# LAYER ADJUSTMENTS
+# Set here and not before placement, because the placer reads them too and
+# inflates its cells by them.
+foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# GLOBAL ROUTE
+# The router goes on with overflow that its layers' reserve can take, so the
+# congestion report is read instead: detailed routing starts only from a
+# global route without overflow.
+proc route_without_overflow {report} {
+  file delete -force $report
+  global_route -congestion_report_file $report -verbose
+  if {[file exists $report]} {
+    set channel [open $report]
+    set overflow [regexp -all {violation type} [read $channel]]
+    close $channel
+    if {$overflow > 0} {
+      error "global route: $overflow gcells over capacity, see $report"
+    }
+  }
+  puts "global_route: no overflow"
+}
+route_without_overflow $::env(STAGE_DIR)/congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+# The SRAM view gives its inputs a gate area, so nets into the macros are
+# repaired too.
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+
+# FINAL ROUTE
+# Repair and diodes leave the incremental routes with a few gcells over
+# capacity. Routing all nets again gives the guides for detailed routing.
+route_without_overflow $::env(STAGE_DIR)/congestion_final.rpt
+
+estimate_parasitics -global_routing
+stage_report $::env(STAGE_DIR) "global route, global-route parasitics"
+
+write_db $::env(STAGE_DIR)/srch.odb
+write_def $::env(STAGE_DIR)/srch.def
+write_verilog $::env(STAGE_DIR)/srch.v
