@@ -1,0 +1,112 @@
+source [file join [file dirname [info script]] clock_session.tcl]
+set session [open_session]
+set limit $::env(ARRIVAL_LIMIT_NS)
+set free_ports $::env(ARRIVAL_FREE_PORTS)
+set block [ord::get_db_block]
+set failures 0
+set checked 0
+
+# MEAN ARRIVAL
+set clock_ports {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+  set latencies [register_latencies $clock]
+  set values [lsearch -all -inline -not -exact [dict values $latencies] ""]
+  if {[llength $values] == 0} {
+    error "$session: $name reaches no register"
+  }
+  set mean($name) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set register_latency($name) $latencies
+  puts [format "%s: %s mean arrival %.3f ns over %d registers, spread %.3f to %.3f ns" $session $name \
+    $mean($name) [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc judge {what pin clock time} {
+  upvar 1 mean mean limit limit session session failures failures checked checked
+  incr checked
+  if {$time eq ""} {
+    puts "$session: FAIL $what $pin has no arrival of $clock"
+    incr failures
+    return
+  }
+  set offset [expr {$time - $mean($clock)}]
+  if {abs($offset) > $limit} {
+    puts [format "%s: FAIL %s %s %+.3f ns from the mean of %s" $session $what $pin $offset $clock]
+    incr failures
+  }
+}
+
+proc clock_of {pin} {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    return ""
+  }
+  return [get_name [lindex $clocks 0]]
+}
+
+# SRAM CLOCK PINS
+set macro_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni $::env(MACRO_CLOCK_PINS)} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set clock [clock_of $pin]
+    if {$clock eq ""} {
+      continue
+    }
+    incr macro_pins
+    judge "SRAM clock pin" [get_full_name $pin] $clock [pin_latency $pin]
+  }
+}
+if {$macro_pins == 0} {
+  error "$session: no SRAM clock pin is clocked"
+}
+
+# PORT REGISTERS
+set port_registers 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || $name in $free_ports} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to $port -startpoints_only -only_cells]
+  }
+  foreach cell $cells {
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_clock] != 1 || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set clock [clock_of $pin]
+      if {$clock eq ""} {
+        continue
+      }
+      if {[dict exists $register_latency($clock) [get_full_name $pin]]} {
+        incr port_registers
+        judge "port register of $name" [get_full_name $pin] $clock [dict get $register_latency($clock) [get_full_name $pin]]
+      }
+    }
+  }
+}
+if {$port_registers == 0} {
+  error "$session: no port register found"
+}
+
+puts [format "%s: %d SRAM clock pins and %d port register pins within %.3f ns of the mean, %d outside" \
+  $session $macro_pins $port_registers $limit $failures]
+if {$failures > 0} {
+  exit 1
+}
