@@ -146,3 +146,5 @@ export FLOW_ECO = 0
 export ECO_SPEF_DIR =
 export ECO_SPEF_SLOW = ss_100C_1v60.spef
 export ECO_SPEF_FAST = ff_n40C_1v95.spef
+export ECO_SETUP_MARGIN_NS = 0.02
+export ECO_HOLD_MARGIN_NS = 0.02

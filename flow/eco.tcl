@@ -1,4 +1,3 @@
-source [file join [file dirname [info script]] report.tcl]
 set_thread_count $::env(ROUTE_THREADS)
 
 define_corners slow fast
@@ -37,8 +36,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Small margins: the change mends misses and leaves met ends alone.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS)
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -70,18 +70,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set removed 0
 foreach name [array names before] {
-  if {[$block findInst $name] eq "NULL"} {
-    puts "eco: $name removed"
+  if {[lindex $before($name) 0] ni $::env(FILL_CELLS) && [$block findInst $name] eq "NULL"} {
+    incr removed
   }
 }
+puts "eco: $removed cells removed, [dict size $touched] nets touched"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # ROUTE AND FILL
@@ -93,8 +94,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The final stage times the result afresh, without the parasitics read here.
 write_db $::env(STAGE_DIR)/srch.odb
 write_def $::env(STAGE_DIR)/srch.def
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-stage_report $::env(STAGE_DIR) "engineering change, extracted parasitics"

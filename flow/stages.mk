@@ -46,7 +46,7 @@ $(call stage,cts,place,flow/cts.tcl flow/regions.tcl flow/report.tcl,$(SDC_DEPS)
 $(call stage,global_route,cts,flow/global_route.tcl flow/report.tcl,$(SDC_DEPS))
 $(call stage,detailed_route,global_route,flow/detailed_route.tcl flow/report.tcl,$(SDC_DEPS))
 $(call stage,fill,detailed_route,flow/fill.tcl)
-$(call stage,eco,fill,flow/eco.tcl flow/report.tcl,$(SDC_DEPS) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/$(ECO_SPEF_SLOW) $(ECO_SPEF_DIR)/$(ECO_SPEF_FAST)))
+$(call stage,eco,fill,flow/eco.tcl,$(SDC_DEPS) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/$(ECO_SPEF_SLOW) $(ECO_SPEF_DIR)/$(ECO_SPEF_FAST)))
 $(call stage,final,$(if $(filter 1,$(FLOW_ECO)),eco,fill),flow/final.tcl flow/report.tcl,$(SDC_DEPS))
 
 # LAYOUT
@@ -56,7 +56,8 @@ GDS_INPUTS = $(FINAL_DIR)/srch.odb flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_
 $(call content_stamp,gds,$(GDS_INPUTS),)
 
 $(FINAL_DIR)/srch.gds: $(call stamp,gds)
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/srch.def --tech $(KLAYOUT_TECH) \
+	/usr/bin/time -f "%e s %M kB" -o $(FINAL_DIR)/gds_time.txt \
+	  $(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/srch.def --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(MACRO_LEF) --gds $(CELL_GDS) --gds $(MACRO_GDS) \
 	  --top srch --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -2 $(FINAL_DIR)/gds.log
