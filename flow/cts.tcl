@@ -58,6 +58,19 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW_NS) -apply_ndr none
 
+# SRAM LEAF CELLS
+proc signal_iterm {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {($output && [$iterm isOutputSignal]) || (!$output && [$iterm isInputSignal])} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no signal [expr {$output ? "output" : "input"}]"
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set leaf_pins {}
 foreach net [$block getNets] {
@@ -73,17 +86,7 @@ foreach net [$block getNets] {
 if {[llength $leaf_pins] == 0} {
   error "no leaf nets of $::env(MACRO_CLOCK)"
 }
-proc signal_iterm {inst output} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {($output && [$iterm isOutputSignal]) || (!$output && [$iterm isInputSignal])} {
-      return $iterm
-    }
-  }
-  error "[$inst getName] has no signal [expr {$output ? "output" : "input"}]"
-}
+
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
