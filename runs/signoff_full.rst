@@ -1,0 +1,54 @@
+First whole sign-off run
+========================
+
+We ran every check once on the layout of run 4 (final DEF and merged GDS in
+the build folder, synthesized netlist of 22,648 cells). The run took 34
+minutes, most of it in drc (2,063 s). The verdict was SIGNOFF FAIL, with 28
+checks passed, rtl and record failed, and frozen, rebuilt, levels and faults
+not applicable.
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 651 s
+         fail registers: 2560 of 7605 registers' next states differ from the RTL: u_correlator.g_lane[0].u_lane.hold_i[0], ...
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for srch: run once with --record, and commit it
+   SIGNOFF FAIL srch (not signed off): 28 passed; failed: rtl, record; not applicable: frozen, rebuilt, levels, faults
+
+Every layout check passed: placement, macros, grid, routing (no router
+marker, no open or short), antenna, power, ir, drc and lvs, with slack,
+electrical, clocks and corners on the extracted layout.
+
+=====================  ==============================
+figure                 value
+=====================  ==============================
+setup slack            +0.824 ns (ss_100C_1v60, func)
+hold slack             +0.100 ns (ff_n40C_1v95)
+clock skew             0.361 ns
+port skew              0.186 ns
+clock-pin slew (tt)    121.9 ps
+router violations      0
+wire length            2.053 m, 268,991 vias
+cell area              445,551 um2, 30,895 cells
+utilization            48.0%
+power                  85.7 mW
+static IR drop         0.044% (0.8 mV)
+=====================  ==============================
+
+The two failures are not in the layout:
+
+- rtl: the registers that differ are the sums, holds and products of the 32
+  correlator lanes (512, 512, 512, 512, 256 and 256 bits), all behind the lane
+  clock gates. The equiv check proved the final netlist equal to the
+  synthesized one in the same run, so the synthesized netlist differs from
+  the RTL in the same way. It should be followed up in synthesis, or, if the
+  equivalence check proves these registers, by listing the lanes as retimed.
+- record: runs/signoff.csv does not exist yet. It is written by a whole run
+  with ``--record`` once the other checks pass.
+
+Two notes are worth a look. The antenna check did not check the SRAM inputs,
+because the sign-off configuration names no LEF for the macro and the kit's
+has no ANTENNAGATEAREA (the flow repairs against the run-time copy that has
+it). The IR drop of 0.044% comes from feeding the grid over all its top
+straps, because no power sources are given, so it says little about the real
+supply.
