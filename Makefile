@@ -115,6 +115,7 @@ CI_SCAN ?= 1
 CI_FLOORPLAN_CHECK ?= check_floorplan
 
 ci:
+	$(MAKE) cases_check
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,mutants -j $(THREADS) --out $(OUT)/signoff/ci
 	$(MAKE) $(CI_PLACE)
 	$(MAKE) check_constraints CHECK_DB=$(OUT)/$(CI_PLACE)/srch.odb
@@ -123,6 +124,18 @@ ci:
 	$(MAKE) $(CI_FLOORPLAN_CHECK)
 	$(MAKE) scan_shift SCAN_NETLIST=$(CI_NETLIST)
 	$(MAKE) reset_x
+
+# TEST CASES
+# The committed cases must be what the reference model writes today.
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases_check:
+	rm -rf $(OUT)/cases && mkdir -p $(OUT)/cases
+	$(PYTHON) model/gen_cases.py --out $(OUT)/cases > $(OUT)/cases.log
+	for case in $$(ls $(OUT)/cases); do \
+	  diff -rq $(OUT)/cases/$$case tests/cases/$$case || exit 1; \
+	done
 
 # CONSTRAINT CHECK
 # Each mode's constraints on the placed database: a name that matches nothing or an unconstrained
@@ -162,4 +175,4 @@ print-tools:
 
 FORCE:
 
-.PHONY: print-tools check_constraints all kit synth eqcheck ci signoff bench clean FORCE
+.PHONY: print-tools check_constraints cases cases_check all kit synth eqcheck ci signoff bench clean FORCE
