@@ -40,9 +40,13 @@ The two failures are not in the layout:
 - rtl: the registers that differ are the sums, holds and products of the 32
   correlator lanes (512, 512, 512, 512, 256 and 256 bits), all behind the lane
   clock gates. The equiv check proved the final netlist equal to the
-  synthesized one in the same run, so the synthesized netlist differs from
-  the RTL in the same way. It should be followed up in synthesis, or, if the
-  equivalence check proves these registers, by listing the lanes as retimed.
+  synthesized one in the same run. The rtl check alone, run with the same
+  configuration on the DEF of global placement (scan stitched, before any
+  repair), failed on the same 2,560 registers, so the difference comes from
+  synthesis or the scan swap and not from the stages after placement. On the
+  floorplan's DEF (before the scan swap) that check stopped with an error
+  instead ("nothing behind [[retimed]] changed in the random cycles"), which
+  leaves the two causes apart unchecked.
 - record: runs/signoff.csv does not exist yet. It is written by a whole run
   with ``--record`` once the other checks pass.
 
