@@ -56,3 +56,10 @@ has no ANTENNAGATEAREA (the flow repairs against the run-time copy that has
 it). The IR drop of 0.044% comes from feeding the grid over all its top
 straps, because no power sources are given, so it says little about the real
 supply.
+
+After the sign-off configuration named the run-time SRAM LEF and the met5
+strap ends as supply sources, we ran antenna and ir again on the same
+layout (``--only antenna,ir``). Both passed: no net breaks an antenna rule
+with the SRAM inputs counted, and the static drop is 0.392% on VGND and
+0.380% on VPWR (7.05 mV, worst at prev), against the 3% limit. The rtl check
+with the lanes listed as retimed has not been run.
