@@ -153,7 +153,9 @@ check_constraints: $(CHECK_DB)
 
 # SIGN-OFF
 # FLOW_RESULTS comes from flow/stages.mk and holds every file that signoff/srch.toml names.
-signoff: synth eqcheck $(FLOW_RESULTS)
+signoff: synth eqcheck $(FLOW_RESULTS) $(FLOW_CHECKS)
+	$(MAKE) scan_shift SCAN_NETLIST=$(OUT)/final/srch.v
+	$(MAKE) reset_x
 	$(SIGNOFF) run signoff/srch.toml -j $(THREADS)
 
 ifeq ($(wildcard tools/sim.mk),)
@@ -161,7 +163,7 @@ bench:
 	@echo "bench: tools/sim.mk is missing" >&2; exit 1
 endif
 
-all: kit synth eqcheck $(FLOW_RESULTS)
+all: kit synth eqcheck $(FLOW_RESULTS) $(FLOW_CHECKS)
 
 clean:
 	rm -rf $(OUT) $(SIM_DIR)
