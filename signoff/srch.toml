@@ -86,11 +86,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and the chains are stitched after global placement. The RTL has the scan ports, with scan_out tied low."
 
-# EQUIVALENCE
-[[retimed]]
-registers = ["u_correlator.g_lane*"]
-reason = "Synthesis simplifies the lane sums, holds and products behind their clock gates using states that only the gated enable reaches, so their next states differ register by register while the equivalence check of synthesis proves the netlist equal to the RTL with registers free; the gate-level bench runs also pass."
-
 # POWER
 # The block's supply pins are its met5 straps, and a chip feeds them where they
 # cross the block's edge. Both ends of every strap are therefore the sources,
