@@ -130,6 +130,26 @@ straps cross each SRAM's met4 ``vccd1`` and ``vssd1`` stripes, which join
 ``VPWR`` and ``VGND``. The block's supply pins are its met5 straps. Static drop
 is held to 3% of 1.8 V (54 mV) with 5 mW assumed per SRAM.
 
+RTL freeze
+----------
+
+The RTL was frozen at revision ``5014cd5``. Synthesis of that revision gives
+22,648 cells (22,638 without buffers and ties) and seven SRAMs at
+``LANES`` = 32, the largest legal value. It lies below the estimate of about
+34,000 cells, and the function was neither padded nor cut to reach it.
+
+========================  =====================  ================
+outline                   width x height (um)    area (um^2)
+========================  =====================  ================
+die                       3,964.96 x 1,336.48    5,299,090
+core (rows)               3,944.50 x 1,313.76    5,182,126
+========================  =====================  ================
+
+The core follows from 45% utilization of the scan-replaced netlist
+(345,157 um^2 of cells and 1,991,769 um^2 of macros) at 3:1, with a 10 um
+margin to the die. After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
+
 Units
 -----
 
