@@ -1,0 +1,37 @@
+SRAM pins on the final layout
+=============================
+
+We read the final database of run 4 for two findings of the design review:
+the length of the sample buffers' read-address nets (R7) and the clock pins of
+the port-0-only macros (R8).
+
+Read address
+------------
+
+The half-perimeter of each ``addr1`` net, from the driving register to the
+macro pin, is:
+
+=================  ====  =========  ==========
+macro              pins  mean       worst
+=================  ====  =========  ==========
+``sbuf0``          9     191.5 um   328.6 um
+``sbuf1``          9     208.1 um   328.0 um
+=================  ====  =========  ==========
+
+The plan's case was 330 to 470 um with band-side drivers. The mean is about
+half of that, but the worst net still reaches the low end of the range. We
+did not trace which drivers give the longest nets. The sign-off electrical
+check passes on every pin of these nets and the read path has setup slack, so
+the placement was left as it is, and the finding stays partly met.
+
+Port-1 clocks
+-------------
+
+``clk1`` of ``prev``, ``prof1a``, ``prof1b``, ``prof2a`` and ``prof2b`` is tied
+low by the SRAM wrapper and sits on a tie net, not on the clock tree. The
+core clock tree reaches nine SRAM clock pins: ``clk0`` of all seven macros and
+``clk1`` of ``sbuf0`` and ``sbuf1``. The constraint check lists the five tied
+pins as unclocked, which the check allows by name.
+
+The figures come from a script of ours that reads ``build/srch/final/srch.odb``
+and sums the pin boxes of each net. It is not part of the flow.
