@@ -55,13 +55,15 @@ named by its ``+test`` value.
      - Pins listed as macro pins with a reason, an SDC max transition, repair
        against a run-time Liberty copy without the pin limit, last driver
        beside the pin.
-     - placement timing report, electrical check at sign-off
+     - electrical check of the first whole sign-off run (run record "First
+       whole sign-off run")
    * - R6
      - The SRAM LEF obstructs met1 to met4 but not li1, so a router could run
        a write net over a macro on li1 and short in the GDS.
      - high
      - Signals on met1 to met4, li1 only inside cells.
-     - floorplan target check (routing layers), DRC and LVS at sign-off
+     - floorplan target check (routing layers), and routing, DRC and LVS of
+       the first whole sign-off run
    * - R7
      - In R0 the sample buffers' ``addr1[6:2]`` pins are 320 to 349 um from
        the band, so band-side registers drove 330 to 470 um nets that switch
@@ -69,14 +71,16 @@ named by its ``+test`` value.
      - medium
      - Pin-side table from the LEF, read-address drivers east of each buffer
        and in the outer channel, write controls in the 40 um west channel.
-     - first placement record in runs/
+     - run record "SRAM pins on the final layout": mean net 192 to 208 um,
+       worst 329 um, so partly met
    * - R8
      - ``clk1`` of the five port-0-only macros was clocked, costing 500 um of
        clock wire each and about 2 mW per pin.
      - medium
      - ``clk1`` tied low, ``csb1`` high and ``addr1`` constant in the SRAM
        wrapper.
-     - clock-tree sink count, power report
+     - run record "SRAM pins on the final layout" (nine SRAM clock sinks)
+       and the power check
    * - R9
      - ``reg_rst_n`` alone during a write let the core act on cleared request
        fields, which could write a threshold into another register.
