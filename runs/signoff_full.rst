@@ -63,3 +63,32 @@ layout (``--only antenna,ir``). Both passed: no net breaks an antenna rule
 with the SRAM inputs counted, and the static drop is 0.392% on VGND and
 0.380% on VPWR (7.05 mV, worst at prev), against the 3% limit. The rtl check
 with the lanes listed as retimed has not been run.
+
+Second whole run
+----------------
+
+The second whole run, at revision ``3687768`` on the same layout, named the
+SRAM LEF copy with antenna gate areas, fed the supplies at both ends of every
+met5 strap, and listed the lane registers of the rtl check as open. It was run
+with ``--record``, which wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 565 s
+   PASS  ir           2 of 2 items passed, 565 s
+   PASS  drc          3 of 3 items passed, 2035 s
+   SIGNOFF OPEN srch (not signed off): 28 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults, record
+
+==================  ====================  ===================
+figure              first run             second run
+==================  ====================  ===================
+verdict             FAIL (rtl, record)    OPEN (rtl)
+static IR drop      0.044% (all straps)   0.39% (strap ends)
+antenna             SRAM inputs unseen    SRAM inputs checked
+==================  ====================  ===================
+
+The rtl check still finds the 2,560 lane registers different. Two trials on
+copies of the RTL, checked against the same layout, changed nothing: the lane
+clocks as a packed vector, and a keep attribute on the code, control and
+enable copies. Listing the lanes as retimed fails instead, because random
+cycles never start a dwell and so never move them.
