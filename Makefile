@@ -92,7 +92,7 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_SCAN ?= 0
 EQ_NAME := $(subst /,-,$(patsubst $(OUT)/%,%,$(basename $(EQ_NETLIST))))
-EQ_DIR := $(OUT)/eqcheck/$(EQ_NAME)
+EQ_DIR := $(OUT)/equivalence/$(EQ_NAME)
 EQ_HINTS := $(SYNTH_DIR)/stages
 
 $(call content_stamp,eq-$(EQ_NAME),$(EQ_NETLIST) $(SYNTH_NETLIST) design.json $(RTL_FILES) \
@@ -103,7 +103,7 @@ $(EQ_DIR)/pass: $(call stamp,eq-$(EQ_NAME))
 	$(equiv_run)
 	touch $@
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 # CONTINUOUS INTEGRATION
 # The flow names its stage through global placement, the netlist and DEF that stage leaves, and the
@@ -119,7 +119,7 @@ ci:
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,mutants -j $(THREADS) --out $(OUT)/signoff/ci
 	$(MAKE) $(CI_PLACE)
 	$(MAKE) check_constraints CHECK_DB=$(OUT)/$(CI_PLACE)/srch.odb
-	$(MAKE) eqcheck EQ_NETLIST=$(CI_NETLIST) EQ_SCAN=$(CI_SCAN)
+	$(MAKE) equivalence EQ_NETLIST=$(CI_NETLIST) EQ_SCAN=$(CI_SCAN)
 	$(SIGNOFF) run signoff/srch.toml --early $(CI_DEF) -j $(THREADS) --out $(OUT)/signoff/early
 	$(MAKE) $(CI_FLOORPLAN_CHECK)
 	$(MAKE) scan_shift SCAN_NETLIST=$(CI_NETLIST)
@@ -153,7 +153,7 @@ check_constraints: $(CHECK_DB)
 
 # SIGN-OFF
 # FLOW_RESULTS comes from flow/stages.mk and holds every file that signoff/srch.toml names.
-signoff: synth eqcheck $(FLOW_RESULTS) $(FLOW_CHECKS)
+signoff: synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS)
 	$(MAKE) scan_shift SCAN_NETLIST=$(OUT)/final/srch.v
 	$(MAKE) reset_x
 	$(SIGNOFF) run signoff/srch.toml -j $(THREADS)
@@ -163,7 +163,7 @@ bench:
 	@echo "bench: tools/sim.mk is missing" >&2; exit 1
 endif
 
-all: kit synth eqcheck $(FLOW_RESULTS) $(FLOW_CHECKS)
+all: kit synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS)
 
 clean:
 	rm -rf $(OUT) $(SIM_DIR)
@@ -177,4 +177,4 @@ print-tools:
 
 FORCE:
 
-.PHONY: print-tools check_constraints cases cases_check all kit synth eqcheck ci signoff bench clean FORCE
+.PHONY: print-tools check_constraints cases cases_check all kit synth equivalence ci signoff bench clean FORCE
