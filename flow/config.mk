@@ -29,14 +29,22 @@ export FLOW_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sk
 export THREADS ?= 4
 
 # FLOORPLAN
+# The outline is frozen at the figures of the plan (Floorplan, RTL freeze): a
+# core of 3,944.96 x 1,316.48 um requested (rows snap it to 3,944.50 x
+# 1,313.76) inside a 10 um margin, a die of 3,964.96 x 1,336.48 um. It was
+# sized at 45% utilization of the frozen netlist at 3:1; the utilization is
+# still measured against that target, but no longer moves the outline.
 export CORE_UTILIZATION = 45
 export CORE_ASPECT = 3
+export CORE_WIDTH = 3944.96
+export CORE_HEIGHT = 1316.48
 export CORE_MARGIN = 10
 export ROW_SITE = unithd
 
 export MACRO_EDGE_INSET = 40
 export MACRO_WEST_INSET = 40
 export MACRO_SPACING = 60
+export CHANNEL_MOUTH_DEPTH = 70
 # Share of the core width east of the profile columns, for the detector and
 # report logic.
 export MACRO_EAST_SHARE = 0.1

@@ -45,12 +45,10 @@ foreach lib [$db getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+# The outline is the frozen one of the plan, so that a new synthesis can't
+# move it; the utilization that it gives is printed and checked later.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -58,10 +56,13 @@ set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: %d flops counted as scan flops" $flop_count]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, total %.0f um2" \
   $cell_area $macro_area [expr {$cell_area + $macro_area}]]
-puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), aspect %.2f, utilization %.1f%%" \
+puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), aspect %.2f, utilization %.1f%% (target %s%%)" \
   $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
   [expr {$core_width / $core_height}] \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  $::env(CORE_UTILIZATION)]
+puts [format "floorplan: die %.2f x %.2f um (%.0f um2)" $die_width $die_height \
+  [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $::env(ROW_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -178,12 +179,22 @@ proc soft_blockage {block dbu x1 y1 x2 y2} {
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
   $blockage setSoft
 }
-foreach roles [list $north_roles $south_roles] {
+# Each blockage reaches CHANNEL_MOUTH_DEPTH into the logic band as well,
+# because the sequencer's and register file's wires and the tree's buffers
+# crowd the mouth of the channel between prev and prof2a.
+set mouth $::env(CHANNEL_MOUTH_DEPTH)
+foreach roles [list $north_roles $south_roles] side {north south} {
   for {set index 1} {$index < [llength $roles] - 1} {incr index} {
     set left $role_inst([lindex $roles $index])
     set right $role_inst([lindex $roles [expr {$index + 1}]])
-    soft_blockage $block $dbu [macro_edge $left xMax] [macro_edge $left yMin] \
-      [macro_edge $right xMin] [macro_edge $left yMax]
+    set low [macro_edge $left yMin]
+    set high [macro_edge $left yMax]
+    if {$side eq "north"} {
+      set low [expr {$low - $mouth}]
+    } else {
+      set high [expr {$high + $mouth}]
+    }
+    soft_blockage $block $dbu [macro_edge $left xMax] $low [macro_edge $right xMin] $high
   }
 }
 
