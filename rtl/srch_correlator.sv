@@ -165,22 +165,34 @@ module srch_correlator #(
   // DISTRIBUTION
   // Code chips and lane controls are registered once per four lanes, so no
   // net drives more than four lanes. Synthesis keeps these copies apart.
-  logic [1:0] code_copy    [COPIES];
-  logic [2:0] control_copy [COPIES];   // {shift, capture, clear}
-  logic       enable_copy  [COPIES];
-  logic       lane_clk     [COPIES];
+  // Each copy is one bit of a packed vector, bit q for lanes 4q to 4q + 3,
+  // so that a register's name means the same copy in every tool that reads
+  // the RTL (an unpacked array is flattened with element 0 at the top bit by
+  // some readers and named by element by others).
+  logic [COPIES-1:0] code_i_copy;
+  logic [COPIES-1:0] code_q_copy;
+  logic [COPIES-1:0] clear_copy;
+  logic [COPIES-1:0] capture_copy;
+  logic [COPIES-1:0] shift_copy;
+  logic [COPIES-1:0] enable_copy;
+  logic [COPIES-1:0] lane_clk;
 
   for (genvar q = 0; q < COPIES; q++) begin : g_copy
     always_ff @(posedge clk) begin
-      code_copy[q] <= {chip_q, chip_i};
+      code_i_copy[q] <= chip_i;
+      code_q_copy[q] <= chip_q;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        control_copy[q] <= '0;
+        clear_copy[q]   <= 1'b0;
+        capture_copy[q] <= 1'b0;
+        shift_copy[q]   <= 1'b0;
         enable_copy[q]  <= 1'b0;
       end else begin
-        control_copy[q] <= {drain_tick, last_delay[4], first_delay[2]};
+        clear_copy[q]   <= first_delay[2];
+        capture_copy[q] <= last_delay[4];
+        shift_copy[q]   <= drain_tick;
         enable_copy[q]  <= lane_enable || line_enable;
       end
     end
@@ -204,11 +216,11 @@ module srch_correlator #(
     srch_lane u_lane (
       .clk     (lane_clk[l/4]),
       .sample  (line[l/2][12*(l%2) +: 12]),
-      .code_i  (code_copy[l/4][0]),
-      .code_q  (code_copy[l/4][1]),
-      .clear   (control_copy[l/4][0]),
-      .capture (control_copy[l/4][1]),
-      .shift   (control_copy[l/4][2]),
+      .code_i  (code_i_copy[l/4]),
+      .code_q  (code_q_copy[l/4]),
+      .clear   (clear_copy[l/4]),
+      .capture (capture_copy[l/4]),
+      .shift   (shift_copy[l/4]),
       .next_i  (hold_i[l+1]),
       .next_q  (hold_q[l+1]),
       .hold_i  (hold_i[l]),
