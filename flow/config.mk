@@ -135,7 +135,12 @@ export MACRO_CLOCK = core_clk
 export MACRO_CLOCK_PINS = clk0 clk1
 
 # GLOBAL ROUTE
-export GRT_LAYER_ADJUSTMENTS = met1 0.35 met2 0.3 met3 0.1 met4 0.1
+# met1 and met2 keep 30% and 25% of their tracks back for detailed routing.
+# The last overflows were one track over the adjusted capacity on a few met1
+# and met2 edges (the channel mouths and the energy unit's cluster between the
+# profile columns), with free tracks beside them, and detailed routing of this
+# block is quick and clean.
+export GRT_LAYER_ADJUSTMENTS = met1 0.3 met2 0.25 met3 0.1 met4 0.1
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30
 

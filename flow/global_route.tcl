@@ -27,18 +27,32 @@ foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
 # The router goes on with overflow that its layers' reserve can take, so the
 # congestion report is read instead: detailed routing starts only from a
 # global route without overflow.
+# The report also lists edges whose usage only equals their capacity; those
+# are counted apart and do not stop the flow.
 proc route_without_overflow {report} {
   file delete -force $report
   global_route -congestion_report_file $report -verbose
+  set entries 0
+  set overflow 0
   if {[file exists $report]} {
     set channel [open $report]
-    set overflow [regexp -all {violation type} [read $channel]]
+    set text [read $channel]
     close $channel
+    set entries [regexp -all {violation type} $text]
+    set usages [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
+    if {[llength $usages] != 3 * $entries} {
+      error "global route: [expr {[llength $usages] / 3}] of $entries entries of $report give capacity and usage"
+    }
+    foreach {whole capacity usage} $usages {
+      if {$usage > $capacity} {
+        incr overflow
+      }
+    }
     if {$overflow > 0} {
       error "global route: $overflow gcells over capacity, see $report"
     }
   }
-  puts "global_route: no overflow"
+  puts "global_route: no overflow ([expr {$entries - $overflow}] gcell edges at capacity)"
 }
 route_without_overflow $::env(STAGE_DIR)/congestion.rpt
 
