@@ -45,6 +45,7 @@ export MACRO_EDGE_INSET = 40
 export MACRO_WEST_INSET = 40
 export MACRO_SPACING = 60
 export CHANNEL_MOUTH_DEPTH = 70
+export ROW_END_CORNER = 40
 # Share of the core width east of the profile columns, for the detector and
 # report logic.
 export MACRO_EAST_SHARE = 0.1
@@ -120,8 +121,13 @@ export TIE_CELL = sky130_fd_sc_hd__conb_1
 export TIE_LO_PORT = LO
 export TIE_HI_PORT = HI
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
-# Repair leaves some slack for legalization to spend.
-export SETUP_MARGIN_NS = 0.1
+# Repair in placement and after the tree works to a margin that covers what
+# legalization, routing and sign-off's extraction take later. With 0.1 the
+# placement repair left the detector's bank select 2.1 ns short, and sign-off
+# read 0.28 ns of setup slack. After global routing only misses are mended,
+# because buffers added there crowd the east region's corner by prof1b.
+export SETUP_MARGIN_NS = 0.8
+export GRT_SETUP_MARGIN_NS = 0.1
 export SETUP_TARGET_NS = -0.67
 
 # CLOCK TREE
@@ -135,12 +141,13 @@ export MACRO_CLOCK = core_clk
 export MACRO_CLOCK_PINS = clk0 clk1
 
 # GLOBAL ROUTE
-# met1 and met2 keep 30% and 25% of their tracks back for detailed routing.
-# The last overflows were one track over the adjusted capacity on a few met1
-# and met2 edges (the channel mouths and the energy unit's cluster between the
-# profile columns), with free tracks beside them, and detailed routing of this
-# block is quick and clean.
-export GRT_LAYER_ADJUSTMENTS = met1 0.3 met2 0.25 met3 0.1 met4 0.1
+# met1 and met2 keep a fifth of their tracks back for detailed routing, the
+# platform's usual share. Larger reserves left a track or two over the
+# adjusted capacity at the channel mouths, at the energy unit's cluster
+# between the profile columns and at the corner of the east region by prof1b,
+# with free tracks beside them, and detailed routing of this block is quick
+# and clean.
+export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30
 

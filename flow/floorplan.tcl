@@ -198,6 +198,21 @@ foreach roles [list $north_roles $south_roles] side {north south} {
   }
 }
 
+# The east region's cells south and north of the band reach it round the
+# outer corners of prof1b and prof2b, which overflowed on the vertical layers.
+# A square at each of those corners is kept clear in the same way.
+set corner $::env(ROW_END_CORNER)
+foreach roles [list $north_roles $south_roles] side {north south} {
+  set last $role_inst([lindex $roles end])
+  set x [macro_edge $last xMax]
+  if {$side eq "north"} {
+    set y [macro_edge $last yMin]
+  } else {
+    set y [macro_edge $last yMax]
+  }
+  soft_blockage $block $dbu $x [expr {$y - $corner}] [expr {$x + $corner}] [expr {$y + $corner}]
+}
+
 # HALOS AND TAPS
 # The halo is a hard placement blockage as well as a gap in the rows, so
 # that global placement leaves no cell on a macro edge for the legalizer to

@@ -25,11 +25,12 @@ foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
 
 # GLOBAL ROUTE
 # The router goes on with overflow that its layers' reserve can take, so the
-# congestion report is read instead: detailed routing starts only from a
-# global route without overflow.
+# congestion report is read instead. Detailed routing starts only from a
+# final global route without overflow. The first route only gives repair its
+# parasitics, so its overflow is printed and the stage goes on.
 # The report also lists edges whose usage only equals their capacity; those
 # are counted apart and do not stop the flow.
-proc route_without_overflow {report} {
+proc route_without_overflow {report strict} {
   file delete -force $report
   global_route -congestion_report_file $report -verbose
   set entries 0
@@ -48,20 +49,20 @@ proc route_without_overflow {report} {
         incr overflow
       }
     }
-    if {$overflow > 0} {
+    if {$overflow > 0 && $strict} {
       error "global route: $overflow gcells over capacity, see $report"
     }
   }
-  puts "global_route: no overflow ([expr {$entries - $overflow}] gcell edges at capacity)"
+  puts "global_route: $overflow gcells over capacity, [expr {$entries - $overflow}] gcell edges at capacity"
 }
-route_without_overflow $::env(STAGE_DIR)/congestion.rpt
+route_without_overflow $::env(STAGE_DIR)/congestion.rpt 0
 
 # REPAIR ON GLOBAL ROUTES
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -75,7 +76,7 @@ check_placement -verbose
 # FINAL ROUTE
 # Repair and diodes leave the incremental routes with a few gcells over
 # capacity. Routing all nets again gives the guides for detailed routing.
-route_without_overflow $::env(STAGE_DIR)/congestion_final.rpt
+route_without_overflow $::env(STAGE_DIR)/congestion_final.rpt 1
 
 estimate_parasitics -global_routing
 stage_report $::env(STAGE_DIR) "global route, global-route parasitics"
