@@ -145,10 +145,31 @@ die                       3,964.96 x 1,336.48    5,299,090
 core (rows)               3,944.50 x 1,313.76    5,182,126
 ========================  =====================  ================
 
-The core follows from 45% utilization of the scan-replaced netlist
+The core followed from 45% utilization of the scan-replaced netlist
 (345,157 um^2 of cells and 1,991,769 um^2 of macros) at 3:1, with a 10 um
-margin to the die. After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+margin to the die. Since the freeze the floorplan stage sets these figures
+directly, so a new synthesis cannot move the outline, and the floorplan check
+still measures the utilization against 45%. The die must lie between
+5,280,000 and 5,310,000 um^2, which leaves room for row and site rounding
+only.
+
+The cell figure of the sign-off limits, 46,000, is a ceiling and not the
+planned size. It is twice the planned size of about 23,000 cells that the
+first complete synthesis gave at ``LANES`` = 32, because synthesis settings
+alone move the count by about half. The size check allows 1.5 times the
+ceiling. The count after synthesis stays the figure that we report.
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test. One was made:
+
+- Revision ``34adeb8`` holds the correlator's code, control and enable copies
+  in packed one-bit vectors instead of unpacked arrays. The sign-off reader
+  flattens an unpacked array with element 0 at the top bit, while synthesis
+  names its registers by element, so copy q of the netlist was matched with
+  copy 7 - q of the RTL. Every lane then seemed to be gated and fed by
+  another copy, and the rtl check of the sign-off run reported all 2,560 lane
+  registers as different. Function, gate count, enables and copies are
+  unchanged (run record: Lane registers in the rtl check).
 
 Units
 -----
