@@ -116,7 +116,7 @@ CI_FLOORPLAN_CHECK ?= check_floorplan
 
 ci:
 	$(MAKE) cases_check
-	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,mutants -j $(THREADS) --out $(OUT)/signoff/ci
+	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(OUT)/signoff/ci
 	$(MAKE) $(CI_PLACE)
 	$(MAKE) check_constraints CHECK_DB=$(OUT)/$(CI_PLACE)/srch.odb
 	$(MAKE) equivalence EQ_NETLIST=$(CI_NETLIST) EQ_SCAN=$(CI_SCAN)

@@ -248,9 +248,8 @@ any time.
   alignment, both profile banks' contexts and the report port. ``rpt_valid``,
   ``fwd_valid`` and ``fwd_frame`` go low at once, and a report in progress is
   lost (the words already transferred are a prefix of it). Samples are neither
-  forwarded nor stored until the synchronized reset
-  is released, on the second or third ``core_clk`` edge after ``core_rst_n``
-  rises. A register request is held without ``reg_ack`` until the core is out
+  forwarded nor stored until the core takes inputs again (see release timing
+  below). A register request is held without ``reg_ack`` until the core is out
   of reset, and is then performed. A request that the core had performed before
   the reset may be performed again after it, and ``reg_rdata`` then shows the
   value read after the reset.
@@ -265,3 +264,35 @@ any time.
 Both
   Everything above. The block then behaves as after power-up, except that
   memory contents are kept, which no result depends on.
+
+Release timing
+~~~~~~~~~~~~~~
+
+Each synchronizer counts the edges of its own clock. Edge 1 is the first rising
+edge at which the release meets the recovery time of the synchronizer flops,
+which in zero-delay simulation is the first rising edge after the pin rises.
+The synchronized reset ends after edge 2, and the logic behind it takes its
+first input at the edge given below.
+
+==============  ============  ====  ===============================================
+reset           clock         edge  first input taken
+==============  ============  ====  ===============================================
+``core_rst_n``  ``core_clk``  3     a sample with ``smp_valid`` high at that edge
+``reg_rst_n``   ``reg_clk``   4     a request with ``reg_req`` high at that edge
+==============  ============  ====  ===============================================
+
+- A sample taken at edge 3 is forwarded and stored as usual. If it carries
+  ``smp_frame``, it is the aligning strobe, and the first dwell starts when its
+  chip word is complete. A sample at edge 1 or 2 is dropped whole, so it is
+  neither forwarded nor stored, and its ``smp_frame`` is ignored.
+- The register port does not look at ``reg_req`` at edges 1 to 3, because its
+  idle state lasts one edge past the synchronized release. A request that is
+  high only within those edges has no effect and gets no ``reg_ack``.
+- From edge 4 on, a request is taken at the first edge at which ``reg_req`` is
+  high, with the address, write flag and data present at that edge. A request
+  taken at an edge is performed even if ``reg_req`` falls right after that
+  edge. ``reg_ack`` then rises within 16 ``reg_clk`` cycles of that edge and
+  falls within 16 cycles of its rise.
+- When both resets are released together, each domain counts its own edges. A
+  request taken at edge 4 of ``reg_clk`` is performed once the core is out of
+  reset.
