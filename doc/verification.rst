@@ -86,8 +86,8 @@ mutants in control logic            17 of 20           14
 ==================================  =================  =========
 
 The figures are from ``signoff run signoff/srch.toml --only
-design,bench,coverage,mutants -j 4`` on the working tree on top of revision
-``a3bd8c8``. That run took 6 min 14 s, and ``--only coverage`` alone took
+design,bench,coverage,mutants -j 4`` on the bench of revision ``842a225``
+(the RTL of ``34adeb8``). That run took 6 min 14 s, and ``--only coverage`` alone took
 50 s. Three branches are not reached:
 
 - the test-mode arm of the reset synchronizer, because the testbench holds
