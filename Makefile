@@ -48,6 +48,7 @@ include tools/tools.mk
 CHECK_DIR := $(OUT)/checks
 include tools/check.mk
 -include flow/stages.mk
+include flow/views.mk
 
 # KIT
 KIT_APPROVED := $(KIT)/approved.txt
@@ -153,7 +154,7 @@ check_constraints: $(CHECK_DB)
 
 # SIGN-OFF
 # FLOW_RESULTS comes from flow/stages.mk and holds every file that signoff/srch.toml names.
-signoff: synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS)
+signoff: synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS) views
 	$(MAKE) scan_shift SCAN_NETLIST=$(OUT)/final/srch.v
 	$(MAKE) reset_x
 	$(SIGNOFF) run signoff/srch.toml -j $(THREADS)
@@ -163,7 +164,7 @@ bench:
 	@echo "bench: tools/sim.mk is missing" >&2; exit 1
 endif
 
-all: kit synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS)
+all: kit synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS) views
 
 clean:
 	rm -rf $(OUT) $(SIM_DIR)
@@ -177,4 +178,4 @@ print-tools:
 
 FORCE:
 
-.PHONY: print-tools check_constraints cases cases_check all kit synth equivalence ci signoff bench clean FORCE
+.PHONY: print-tools check_constraints cases cases_check all kit synth equivalence ci signoff bench clean views FORCE

@@ -1,0 +1,170 @@
+# HAND-OFF VIEWS
+# Everything here is written from the final database into VIEWS_DIR alone.
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEWS_SOURCE ?= $(FINAL_DIR)
+VIEWS_DB = $(VIEWS_SOURCE)/srch.odb
+VIEWS_WORK = $(VIEWS_DIR)/readback
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_STAMPS = $(VIEWS_DIR)/stamps
+
+VIEWS_MODES = func shift
+VIEWS_MODEL_MODE = func
+# A timing corner pairs the cells' Liberty with an RC corner of the kit's
+# extraction rules: slow with maximum RC, fast with minimum RC.
+VIEWS_CORNERS = slow fast
+VIEWS_LIB_slow = $(SLOW_LIB)
+VIEWS_LIB_fast = $(FAST_LIB)
+VIEWS_RC_slow = max
+VIEWS_RC_fast = min
+VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+views_corner = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(VIEWS_LIB_$(1))))
+VIEWS_CORNER_NAMES = $(foreach corner,$(VIEWS_CORNERS),$(call views_corner,$(corner)))
+
+# The layers that the abstract blocks over the whole die, and the supply layer
+# that it leaves open along the straps.
+VIEWS_BLOCKED_LAYERS = li1 met1 met2 met3 met4
+VIEWS_SUPPLY_LAYER = met5
+# The plain netlist leaves out cells that have no logic, which timing and
+# simulation would only read as empty boxes.
+VIEWS_PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL)
+# Room around the block in the read-back top level, in um
+VIEWS_TOP_MARGIN = 40
+# Largest difference of port slack between a timing model and the block's
+# own netlist and parasitics, in ns. The models' tables moved port slacks by
+# at most 3 ps when the read-back was set up.
+VIEWS_MODEL_TOLERANCE = 0.010
+# The resets have a bound on their wires inside the block and no clocked
+# budget, so the top level doesn't time them against the models.
+VIEWS_UNCLOCKED_PORTS = core_rst_n reg_rst_n
+
+# Stamps as in the Makefile, kept in the views folder.
+define views_stamp_rule
+$(VIEWS_STAMPS)/$(1): $(2) FORCE | $(VIEWS_STAMPS)
+	@{ sha256sum $(2) && printf '%s\n' '$(subst ','\'',$(3))'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+views_stamp = $(eval $(call views_stamp_rule,$(1),$(2),$(3)))
+
+# $(call views_run,SCRIPT,LOG,SETTINGS) runs a script of flow/ in a session of its own.
+define views_run
+@mkdir -p $(VIEWS_LOGS) $(VIEWS_WORK)
+@echo "views: $(2)"
+@$(3) THREADS=$(THREADS) $(PNR) -exit -no_init flow/$(1).tcl > $(VIEWS_LOGS)/$(2).log 2>&1 \
+  || { tail -30 $(VIEWS_LOGS)/$(2).log; exit 1; }
+endef
+
+$(VIEWS_STAMPS):
+	mkdir -p $@
+
+# The final stage writes its DEF with its database.
+$(VIEWS_SOURCE)/srch.def: $(VIEWS_DB) ;
+
+# GDS
+$(call views_stamp,gds,$(VIEWS_SOURCE)/srch.gds)
+
+$(VIEWS_DIR)/srch.gds: $(VIEWS_STAMPS)/gds
+	cp $(VIEWS_SOURCE)/srch.gds $@
+
+# ABSTRACT, NETLISTS AND PARASITICS
+VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/,srch.lef srch.v srch_pg.v srch_max.spef srch_min.spef)
+$(call views_stamp,layout,$(VIEWS_DB) flow/views_layout.tcl scripts/abstract_obstructions.py $(TECH_LEF) \
+  $(VIEWS_RC_RULES).max.calibre $(VIEWS_RC_RULES).min.calibre,$(VIEWS_PHYSICAL_CELLS) $(VIEWS_SUPPLY_LAYER))
+
+$(VIEWS_LAYOUT) &: $(VIEWS_STAMPS)/layout
+	$(call views_run,views_layout,layout,VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	  VIEWS_RC_MAX=$(VIEWS_RC_RULES).max.calibre VIEWS_RC_MIN=$(VIEWS_RC_RULES).min.calibre \
+	  VIEWS_PHYSICAL_CELLS="$(VIEWS_PHYSICAL_CELLS)")
+	$(PYTHON) scripts/abstract_obstructions.py $(VIEWS_WORK)/srch_occupied.lef $(VIEWS_DIR)/srch.lef \
+	  --tech $(TECH_LEF) --layer $(VIEWS_SUPPLY_LAYER)
+
+# STANDALONE CONSTRAINTS
+# $(call views_sdc_rule,MODE,CORNER): the mode's constraints resolved on the
+# layout at one corner, and the port slacks that the project's own
+# constraints give there.
+define views_sdc_rule
+$(call views_stamp,sdc-$(1)-$(2),$(VIEWS_DB) $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(SDC_FILES) $(SIGNOFF_SDC) \
+  $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_sdc.tcl flow/views_timing.tcl)
+
+$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc: $(VIEWS_STAMPS)/sdc-$(1)-$(2)
+	$$(call views_run,views_sdc,sdc_$(1)_$(call views_corner,$(2)),VIEWS_DB=$(VIEWS_DB) \
+	  VIEWS_LIB=$(VIEWS_LIB_$(2)) VIEWS_SPEF=$(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef \
+	  VIEWS_MODE_SDC=constraints/$(1).sdc VIEWS_CORNER=$(call views_corner,$(2)) VIEWS_OUT=$$@ \
+	  VIEWS_PORT_TIMING=$(VIEWS_WORK)/project_$(1)_$(call views_corner,$(2)).txt \
+	  VIEWS_CHECK_SETUP=$(VIEWS_WORK)/setup_project_$(1)_$(call views_corner,$(2)).txt \
+	  VIEWS_REFERENCES=$(VIEWS_WORK)/references_$(1)_$(call views_corner,$(2)).txt)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/srch_$(mode)_$(name).sdc))
+
+# TIMING MODELS
+# One corner a session, from the standalone constraints of the main mode,
+# which set no driving cell.
+define views_liberty_rule
+$(call views_stamp,lib-$(1),$(VIEWS_DB) $(VIEWS_DIR)/srch_$(VIEWS_MODEL_MODE)_$(call views_corner,$(1)).sdc \
+  $(VIEWS_DIR)/srch_$(VIEWS_RC_$(1)).spef $(VIEWS_LIB_$(1)) $(MACRO_LIB) flow/views_liberty.tcl flow/views_timing.tcl)
+
+$(VIEWS_DIR)/srch_$(call views_corner,$(1)).lib: $(VIEWS_STAMPS)/lib-$(1)
+	$$(call views_run,views_liberty,lib_$(call views_corner,$(1)),VIEWS_DB=$(VIEWS_DB) \
+	  VIEWS_LIB=$(VIEWS_LIB_$(1)) VIEWS_SDC=$(VIEWS_DIR)/srch_$(VIEWS_MODEL_MODE)_$(call views_corner,$(1)).sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/srch_$(VIEWS_RC_$(1)).spef VIEWS_OUT=$$@)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_rule,$(corner))))
+VIEWS_LIBERTY = $(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/srch_$(name).lib)
+
+# READ-BACK
+# The netlist and parasitics with the standalone constraints, in each mode
+# and corner.
+define views_block_rule
+$(call views_stamp,block-$(1)-$(2),$(VIEWS_DIR)/srch.v $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
+  $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_readback_block.tcl flow/views_timing.tcl)
+
+$(VIEWS_WORK)/block_$(1)_$(call views_corner,$(2)).txt: $(VIEWS_STAMPS)/block-$(1)-$(2)
+	$$(call views_run,views_readback_block,block_$(1)_$(call views_corner,$(2)),VIEWS_NETLIST=$(VIEWS_DIR)/srch.v \
+	  VIEWS_LIB=$(VIEWS_LIB_$(2)) VIEWS_SDC=$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef VIEWS_PORT_TIMING=$$@ \
+	  VIEWS_CHECK_SETUP=$(VIEWS_WORK)/setup_block_$(1)_$(call views_corner,$(2)).txt)
+	@grep -h "worst setup" $(VIEWS_LOGS)/block_$(1)_$(call views_corner,$(2)).log
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_block_rule,$(mode),$(corner)))))
+
+# The abstract and timing model in a top level that holds the block, with
+# wires routed to its pins.
+define views_top_rule
+$(call views_stamp,top-$(1),$(VIEWS_DIR)/srch.lef $(VIEWS_DIR)/srch_$(call views_corner,$(1)).lib $(VIEWS_DIR)/srch.v \
+  $(VIEWS_DIR)/srch_$(VIEWS_MODEL_MODE)_$(call views_corner,$(1)).sdc $(VIEWS_LIB_$(1)) $(TECH_LEF) $(SC_LEF) \
+  $(TRACKS_TCL) flow/views_readback_top.tcl flow/views_timing.tcl,$(VIEWS_TOP_MARGIN) $(ROW_SITE) \
+  $(PIN_LAYER_HOR) $(PIN_LAYER_VER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(VIEWS_WORK)/top_$(call views_corner,$(1)).txt: $(VIEWS_STAMPS)/top-$(1)
+	$$(call views_run,views_readback_top,top_$(call views_corner,$(1)),VIEWS_LEF=$(VIEWS_DIR)/srch.lef \
+	  VIEWS_LIB=$(VIEWS_LIB_$(1)) VIEWS_MODEL=$(VIEWS_DIR)/srch_$(call views_corner,$(1)).lib \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/srch.v VIEWS_SDC=$(VIEWS_DIR)/srch_$(VIEWS_MODEL_MODE)_$(call views_corner,$(1)).sdc \
+	  VIEWS_WORK=$(VIEWS_WORK)/top_$(call views_corner,$(1)) VIEWS_TOP_MARGIN=$(VIEWS_TOP_MARGIN) VIEWS_PORT_TIMING=$$@)
+	@grep -h "^pins agree\|^routed\|^the wire across" $(VIEWS_LOGS)/top_$(call views_corner,$(1)).log
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_top_rule,$(corner))))
+
+# The abstract against the final DEF, with the pin table.
+$(call views_stamp,abstract,$(VIEWS_DIR)/srch.lef $(VIEWS_SOURCE)/srch.def scripts/check_abstract.py \
+  scripts/abstract_obstructions.py $(TECH_LEF),$(VIEWS_BLOCKED_LAYERS) $(VIEWS_SUPPLY_LAYER))
+
+$(VIEWS_WORK)/pins.txt: $(VIEWS_STAMPS)/abstract
+	@mkdir -p $(VIEWS_WORK)
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_DIR)/srch.lef --def $(VIEWS_SOURCE)/srch.def \
+	  --blocked $(VIEWS_BLOCKED_LAYERS) --supply-layer $(VIEWS_SUPPLY_LAYER) --tech $(TECH_LEF) --table $@
+
+VIEWS_READBACK = $(VIEWS_WORK)/pins.txt \
+  $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/block_$(mode)_$(name).txt)) \
+  $(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/top_$(name).txt)
+
+# Every read-back must agree before the views count as made.
+$(call views_stamp,compare,$(VIEWS_READBACK) $(VIEWS_SDC) scripts/compare_port_timing.py,$(VIEWS_MODEL_TOLERANCE) \
+  $(VIEWS_UNCLOCKED_PORTS))
+
+$(VIEWS_WORK)/pass: $(VIEWS_STAMPS)/compare
+	$(PYTHON) scripts/compare_port_timing.py --work $(VIEWS_WORK) --modes $(VIEWS_MODES) \
+	  --corners $(VIEWS_CORNER_NAMES) --model-mode $(VIEWS_MODEL_MODE) --tolerance $(VIEWS_MODEL_TOLERANCE) \
+	  --unclocked $(VIEWS_UNCLOCKED_PORTS) --table $(VIEWS_WORK)/port_timing.txt
+	touch $@
+
+views: $(VIEWS_DIR)/srch.gds $(VIEWS_LAYOUT) $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_WORK)/pass
