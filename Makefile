@@ -154,10 +154,15 @@ check_constraints: $(CHECK_DB)
 
 # SIGN-OFF
 # FLOW_RESULTS comes from flow/stages.mk and holds every file that signoff/srch.toml names.
+# SIGNOFF_ARGS adds options to the run, such as --record or --release.
+SIGNOFF_ARGS ?=
+
 signoff: synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS) views
+	$(MAKE) check_floorplan
+	$(MAKE) check_constraints
 	$(MAKE) scan_shift SCAN_NETLIST=$(OUT)/final/srch.v
 	$(MAKE) reset_x
-	$(SIGNOFF) run signoff/srch.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/srch.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 ifeq ($(wildcard tools/sim.mk),)
 bench:
