@@ -71,8 +71,8 @@ named by its ``+test`` value.
      - medium
      - Pin-side table from the LEF, read-address drivers east of each buffer
        and in the outer channel, write controls in the 40 um west channel.
-     - run record "SRAM pins on the final layout": mean net 192 to 208 um,
-       worst 329 um, so partly met
+     - run record "SRAM pins on the final layout": mean net 135 to 192 um,
+       worst 331 um, so partly met
    * - R8
      - ``clk1`` of the five port-0-only macros was clocked, costing 500 um of
        clock wire each and about 2 mW per pin.

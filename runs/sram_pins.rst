@@ -1,7 +1,8 @@
 SRAM pins on the final layout
 =============================
 
-We read the final database of run 4 for two findings of the design review:
+We read the final database of run 9 (revision ``c816f69``) for two findings
+of the design review:
 the length of the sample buffers' read-address nets (R7) and the clock pins of
 the port-0-only macros (R8).
 
@@ -14,12 +15,14 @@ macro pin, is:
 =================  ====  =========  ==========
 macro              pins  mean       worst
 =================  ====  =========  ==========
-``sbuf0``          9     191.5 um   328.6 um
-``sbuf1``          9     208.1 um   328.0 um
+``sbuf0``          9     134.9 um   232.9 um
+``sbuf1``          9     191.9 um   330.8 um
 =================  ====  =========  ==========
 
 The plan's case was 330 to 470 um with band-side drivers. The mean is about
-half of that, but the worst net still reaches the low end of the range. We
+half of that or less, but the worst net of ``sbuf1`` still reaches the low end
+of the range. On run 4 the figures were 191.5 and 208.1 um mean, 328.6 and
+328.0 um worst. We
 did not trace which drivers give the longest nets. The sign-off electrical
 check passes on every pin of these nets and the read path has setup slack, so
 the placement was left as it is, and the finding stays partly met.
