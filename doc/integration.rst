@@ -252,12 +252,12 @@ the block's met4 straps and met1 rails and the SRAMs' ``vccd1`` and
 
 The chip must join every strap at its west end, its east end or both, on
 met5 and at the strap's own y. Sign-off fed both ends of every strap. With
-5 mW assumed for each active SRAM, it read a static drop of 0.392% on
-``VGND`` and 0.380% on ``VPWR`` (7.05 mV, worst at ``prev``) against the
-3% limit. That figure is from the second whole sign-off run, on the
-layout of run 4 (run record "First whole sign-off run", section Second whole
-run), and has not been measured on this layout. The same record gives 85.7 mW for the
-block on the workload. The chip's own drop up to the strap ends adds to the
+5 mW assumed for each active SRAM, it read a static drop of 0.394% on
+``VGND`` and 0.383% on ``VPWR`` (7.10 mV, worst at ``prev``) against the
+3% limit. That figure is from the closing sign-off run of revision
+``525e056`` (run record "Closing sign-off run"), on the layout that these
+views describe. The same run gives 86.5 mW for the block on the workload at
+tt, 53.8 mW of it in the SRAMs. The chip's own drop up to the strap ends adds to the
 block's drop.
 
 Keep-outs and routing layers
@@ -343,8 +343,11 @@ Estimates and open items
   block's inputs a sharp edge. A weaker driver than ``buf_4`` or more than
   10 fF on a port changes the figures.
 - The parasitics come from the layout's own extraction with the kit's
-  rules. Sign-off extracts its own, and the two have not been compared.
+  rules. Sign-off extracts its own, and the two have not been compared net
+  by net. With these SPEF and the standalone constraints the worst setup
+  slack at ss is 0.845 ns, where sign-off reads 1.097 ns on the same layout.
+  We did not trace the difference, so the views are the more pessimistic.
 - The GDS is a copy of the final GDS, and nothing but sign-off reads it.
-- ``make views`` was run on the final database in the build folder, into an
-  empty views folder. It was not run from a clean checkout through the whole
-  flow.
+- ``make views`` ran in the closing sign-off run from a clean checkout of
+  revision ``525e056`` and built the same views, with every read-back
+  passing.
