@@ -4,6 +4,9 @@ SYNTH_REF := gatesyn ref
 PNR := laypnr
 EQUIV := eqcheck
 SIM := poppy
+# Routed layouts are extracted by OpenROAD, as sign-off extracts them. The
+# router's own extraction read 7% more capacitance with the same rules.
+export EXTRACTOR := openroad
 
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
