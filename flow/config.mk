@@ -7,7 +7,6 @@ export TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
 export SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 export CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 export MACRO_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(MACRO_MASTER).gds
@@ -153,6 +152,19 @@ export ANTENNA_RATIO_MARGIN = 30
 
 # DETAILED ROUTE
 export ROUTE_THREADS = 8
+
+# PARASITICS
+# Each corner is extracted with the kit's rules for its RC corner, as sign-off
+# extracts: maximum RC at ss, minimum at ff and nominal at tt.
+RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_SLOW = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_FAST = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+export RCX_RULES_TYPICAL = $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+# The technology LEF gives the cut layers no resistance, and the platform's
+# wire settings give via3 and via4 about a tenth of the kit's figure, so each
+# cut takes the kit's value in ohms.
+export CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+# The extractor (EXTRACTOR, set with the other tools) reads the stage's DEF.
 
 # FILL AND FINAL
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -21,9 +21,16 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -output_drc $::env(STAGE_DIR)/drc.rpt -verbose 1
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 
-# Written before extraction, which drops the router's patches.
+# RESULTS
 write_db $::env(STAGE_DIR)/srch.odb
 write_def $::env(STAGE_DIR)/srch.def
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# EXTRACTED TIMING
+# The port budgets keep the reference pins chosen from the arrival before
+# routing. Read after routing, the constraints moved the router's antenna
+# diodes, so they stay ahead of it.
+set spefs [extract_corners $::env(STAGE_DIR)/srch.def $::env(STAGE_DIR) {slow fast}]
+dict for {corner spef} $spefs {
+  read_spef -corner $corner $spef
+}
 stage_report $::env(STAGE_DIR) "detailed route, extracted parasitics"

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] report.tcl]
 set_thread_count $::env(ROUTE_THREADS)
 
 define_corners slow fast
@@ -6,24 +7,30 @@ read_liberty -corner slow $::env(MACRO_LIB)
 read_liberty -corner fast $::env(FAST_LIB)
 read_liberty -corner fast $::env(MACRO_LIB)
 read_db $::env(PREVIOUS_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports $::env(TEST_PORTS)]
 source $::env(SET_RC_TCL)
-set dont_use [split [string trim [read [open $::env(DONT_USE_CELLS)]]] "\n"]
-set_dont_use [concat $dont_use $::env(FLOW_DONT_USE)]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # PARASITICS
 # The sign-off run's own extraction, where one is given, so that the repair
-# sees the misses that sign-off reports.
+# sees the misses that sign-off reports. They are read ahead of the
+# constraints, whose port budgets take the clock arrival that the timer reads
+# when they are set.
 if {$::env(ECO_SPEF_DIR) ne ""} {
   read_spef -corner slow $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_SLOW)
   read_spef -corner fast $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_FAST)
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spefs [extract_corners [file rootname $::env(PREVIOUS_DB)].def $::env(STAGE_DIR) {slow fast}]
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
 }
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $::env(TEST_PORTS)]
+set dont_use [split [string trim [read [open $::env(DONT_USE_CELLS)]]] "\n"]
+set_dont_use [concat $dont_use $::env(FLOW_DONT_USE)]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # PLACES BEFORE THE REPAIR
 set block [ord::get_db_block]

@@ -36,6 +36,9 @@ $(BUILD_DIR)/$(1)/srch.odb: $(call stamp,stage-$(1))
 endef
 stage = $(eval $(call stage_rule,$(1),$(2),$(3),$(4)))
 
+# The final stage times every mode.
+export TIMING_MODES = constraints/func.sdc constraints/shift.sdc
+
 # STAGES
 $(call stage,floorplan,,flow/floorplan.tcl flow/scan_twin.tcl,$(NETLIST))
 $(call stage,pdn,floorplan,flow/pdn.tcl)
@@ -44,10 +47,11 @@ $(call stage,global_place,scan,flow/global_place.tcl,$(SDC_DEPS))
 $(call stage,place,global_place,flow/place.tcl flow/regions.tcl,$(SDC_DEPS))
 $(call stage,cts,place,flow/cts.tcl flow/regions.tcl flow/report.tcl,$(SDC_DEPS))
 $(call stage,global_route,cts,flow/global_route.tcl flow/report.tcl,$(SDC_DEPS))
-$(call stage,detailed_route,global_route,flow/detailed_route.tcl flow/report.tcl,$(SDC_DEPS))
+$(call stage,detailed_route,global_route,flow/detailed_route.tcl flow/report.tcl flow/extract.tcl,$(SDC_DEPS))
 $(call stage,fill,detailed_route,flow/fill.tcl)
-$(call stage,eco,fill,flow/eco.tcl,$(SDC_DEPS) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/$(ECO_SPEF_SLOW) $(ECO_SPEF_DIR)/$(ECO_SPEF_FAST)))
-$(call stage,final,$(if $(filter 1,$(FLOW_ECO)),eco,fill),flow/final.tcl flow/report.tcl,$(SDC_DEPS))
+$(call stage,eco,fill,flow/eco.tcl flow/report.tcl flow/extract.tcl,$(SDC_DEPS) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/$(ECO_SPEF_SLOW) $(ECO_SPEF_DIR)/$(ECO_SPEF_FAST)))
+$(call stage,final,$(if $(filter 1,$(FLOW_ECO)),eco,fill),flow/final.tcl flow/report.tcl flow/extract.tcl \
+  flow/final_timing.tcl scripts/clock_session.tcl,$(SDC_DEPS))
 
 # LAYOUT
 FINAL_DIR = $(BUILD_DIR)/final
@@ -102,11 +106,11 @@ check_floorplan: $(BUILD_DIR)/place/srch.odb
 
 # CHECKS OF THE FINAL LAYOUT
 # Each corner and mode is timed on its own, with the final layout's
-# extracted parasitics.
+# parasitics of that corner.
 FLOW_STAGES = floorplan pdn scan global_place place cts global_route detailed_route fill \
   $(if $(filter 1,$(FLOW_ECO)),eco) final
 CLOCK_CHECK_CORNERS = $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB)
-CLOCK_CHECK_MODES = constraints/func.sdc constraints/shift.sdc
+CLOCK_CHECK_MODES = $(TIMING_MODES)
 FLOW_CHECK_DIR = $(BUILD_DIR)/checks
 CLOCK_CHECK_INPUTS = $(FINAL_DIR)/srch.odb scripts/clock_session.tcl $(CLOCK_CHECK_MODES) $(MACRO_LIB)
 export ARRIVAL_LIMIT_NS = 0.3
@@ -120,7 +124,9 @@ define clock_check
 	@mkdir -p $(FLOW_CHECK_DIR)
 	@status=0; for lib in $(CLOCK_CHECK_CORNERS); do for sdc in $(CLOCK_CHECK_MODES); do \
 	  log=$(FLOW_CHECK_DIR)/$(1)_$$(basename $$lib .lib)_$$(basename $$sdc .sdc).log; \
-	  CLOCK_CHECK_LIB=$$lib CLOCK_CHECK_SDC=$$sdc CLOCK_CHECK_DB=$(FINAL_DIR)/srch.odb CLOCK_CHECK_PARASITICS=$(FINAL_DIR)/srch.spef \
+	  corner=$$(basename $$lib .lib); corner=$${corner##*__}; \
+	  CLOCK_CHECK_LIB=$$lib CLOCK_CHECK_SDC=$$sdc CLOCK_CHECK_DB=$(FINAL_DIR)/srch.odb \
+	    CLOCK_CHECK_PARASITICS=$(FINAL_DIR)/srch_$$corner.spef \
 	    $(PNR) -exit -no_init scripts/$(1).tcl > $$log 2>&1 || status=1; \
 	  grep -E '^sky130|^Error' $$log | tail -4; \
 	done; done; exit $$status
