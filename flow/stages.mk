@@ -78,7 +78,7 @@ runs/srch_routed.png: $(FINAL_DIR)/srch.odb scripts/picture.py
 	rm -f $@.oas
 
 .PHONY: floorplan pdn scan global_place place cts global_route detailed_route fill eco final gds picture
-.PHONY: check_floorplan check_cells check_clock_arrival check_clock_slew checks
+.PHONY: check_floorplan check_cells check_clock_arrival check_clock_slew check_scan_enable checks
 floorplan: $(BUILD_DIR)/floorplan/srch.odb
 pdn: $(BUILD_DIR)/pdn/srch.odb
 scan: $(BUILD_DIR)/scan/srch.odb
@@ -146,8 +146,35 @@ $(FLOW_CHECK_DIR)/cells.pass: $(foreach stage,$(FLOW_STAGES),$(BUILD_DIR)/$(stag
 	$(PYTHON) scripts/check_cells.py $(APPROVED_CELLS) $(foreach stage,$(FLOW_STAGES),$(BUILD_DIR)/$(stage)/srch.def)
 	touch $@
 
+# SCAN ENABLE
+# Both modes hold scan_en constant, so its tree is timed in a shift session
+# of its own at the slow and fast corners, as an input with the shift budget.
+SCAN_ENABLE_INPUT_NS = 5.3
+SCAN_ENABLE_PERIOD_NS ?=
+SCAN_ENABLE_DIR = $(FLOW_CHECK_DIR)/scan_enable
+SCAN_ENABLE_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+# $(call scan_enable_run,CORNER)
+define scan_enable_run
+	SCAN_ENABLE_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+	  SCAN_ENABLE_PARASITICS=$(FINAL_DIR)/srch_$(1).spef SCAN_ENABLE_DB=$(FINAL_DIR)/srch.odb \
+	  SCAN_ENABLE_SDC=constraints/shift.sdc SCAN_ENABLE_INPUT_NS=$(SCAN_ENABLE_INPUT_NS) \
+	  SCAN_ENABLE_PERIOD_NS=$(SCAN_ENABLE_PERIOD_NS) SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$(1).rpt \
+	  $(PNR) -exit -no_init scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/$(1).log 2>&1 \
+	  || { grep -E '^FAIL|^Error' $(SCAN_ENABLE_DIR)/$(1).log | head -5; exit 1; }
+
+endef
+
+$(FLOW_CHECK_DIR)/scan_enable.pass: $(FINAL_DIR)/srch.odb scripts/scan_enable_timing.tcl $(TIMING_MODES) $(MACRO_LIB)
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	$(foreach corner,$(SCAN_ENABLE_CORNERS),$(call scan_enable_run,$(corner)))
+	@grep -h '^capture edge\|^shift period' $(SCAN_ENABLE_DIR)/*.rpt
+	touch $@
+
 check_clock_arrival: $(FLOW_CHECK_DIR)/clock_arrival.pass
 check_clock_slew: $(FLOW_CHECK_DIR)/clock_slew.pass
 check_cells: $(FLOW_CHECK_DIR)/cells.pass
-FLOW_CHECKS = $(FLOW_CHECK_DIR)/clock_arrival.pass $(FLOW_CHECK_DIR)/clock_slew.pass $(FLOW_CHECK_DIR)/cells.pass
+check_scan_enable: $(FLOW_CHECK_DIR)/scan_enable.pass
+FLOW_CHECKS = $(FLOW_CHECK_DIR)/clock_arrival.pass $(FLOW_CHECK_DIR)/clock_slew.pass $(FLOW_CHECK_DIR)/cells.pass \
+  $(FLOW_CHECK_DIR)/scan_enable.pass
 checks: $(FLOW_CHECKS)

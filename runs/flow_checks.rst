@@ -3,7 +3,8 @@ Checks of the final layout
 
 ``make checks`` runs three checks after the final stage. The two clock
 checks time the final database with its extracted parasitics
-(final/srch.spef, the platform's nominal rules) at ss_100C_1v60,
+(final/srch.spef, the platform's nominal rules, when these figures were
+taken; since 1.0.1 each corner's own SPEF) at ss_100C_1v60,
 ff_n40C_1v95 and tt_025C_1v80, each in func and shift, one session each.
 
 ================================  ==============================================  ==========================
@@ -22,8 +23,9 @@ check                             rule                                          
 Mean arrivals of core_clk at ss were 3.261 ns (3.110 to 3.398 ns over 7,504
 registers), and of reg_clk 0.700 ns. The gated registers (5,347 behind the 26
 clock gates) averaged 3.263 ns and the others 3.237 ns, so the builder
-balanced the gated branches. The scan_en port drives a tree of 942 buffers to
-its 7,611 loads.
+balanced the gated branches. The scan_en port drove a tree of 942 buffers to
+its 7,611 loads in run 4 (1,435 buffers and inverters to 7,610 loads in
+run 9, run record "Timing of the scan enable").
 
 Each check was seen to fail on a bad input:
 
