@@ -155,7 +155,11 @@ check_constraints: $(CHECK_DB)
 # SIGN-OFF
 # FLOW_RESULTS comes from flow/stages.mk and holds every file that signoff/srch.toml names.
 # SIGNOFF_ARGS adds options to the run, such as --record or --release.
+# After the run, the final stage's and the views' worst setup and hold of each mode and corner are
+# compared with the run's figures. The views are compared only where a report is named.
 SIGNOFF_ARGS ?=
+SIGNOFF_REPORT ?= $(BUILD)/signoff/srch/report.json
+all signoff: VIEWS_SIGNOFF_REPORT ?= none
 
 signoff: synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS) views
 	$(MAKE) check_floorplan
@@ -163,6 +167,12 @@ signoff: synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS) views
 	$(MAKE) scan_shift SCAN_NETLIST=$(OUT)/final/srch.v
 	$(MAKE) reset_x
 	$(SIGNOFF) run signoff/srch.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) compare_signoff SIGNOFF_REPORT=$(SIGNOFF_REPORT)
+
+compare_signoff:
+	$(PYTHON) scripts/compare_slack.py --corner ss_100C_1v60 --corner ff_n40C_1v95 \
+	  $(OUT)/final/slack.txt $(SIGNOFF_REPORT)
+	$(MAKE) views VIEWS_SIGNOFF_REPORT=$(SIGNOFF_REPORT)
 
 ifeq ($(wildcard tools/sim.mk),)
 bench:
@@ -183,4 +193,4 @@ print-tools:
 
 FORCE:
 
-.PHONY: print-tools check_constraints cases cases_check all kit synth equivalence ci signoff bench clean views FORCE
+.PHONY: print-tools compare_signoff check_constraints cases cases_check all kit synth equivalence ci signoff bench clean views FORCE

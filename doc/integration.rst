@@ -9,9 +9,9 @@ is given in the interface specification. These notes give what the chip
 needs to place, feed, clock, constrain and test it.
 
 Every figure below comes from the views that ``make views`` wrote from the
-final database of revision ``c816f69`` (every stage stamp of the build folder
-matches that revision) and from our read-back of them in the same run, unless
-it names another run. The run record "Hand-off views" gives that run.
+final database of revision ``c816f69``, the layout that was signed off, and
+from our read-back of them in the same run, unless it names another run. The
+run record "Hand-off views" gives that run.
 
 Outline and pins
 ----------------
@@ -59,7 +59,7 @@ south  met2   ``scan_out[7:0]``     out  see Scan
 The bits of a bus are not in index order along the edge. Each pin's exact
 rectangle is in the abstract.
 
-The timing models give the load of each input, 3.1 to 24.1 fF (the largest
+The timing models give the load of each input, 3.0 to 23.4 fF (the largest
 is ``reg_clk``), and allow each output at most 81 to 199 fF at ss.
 Transitions at the inputs are limited to 0.4 ns.
 
@@ -84,15 +84,16 @@ The block was closed with 0.4 ns of setup and 0.05 ns of hold uncertainty
 on both clocks, so the chip's jitter must fit inside those.
 
 The insertion delay from the pin to the registers is shown below as the
-early and late arrival at the register that stands for the mean arrival.
-The timing models give the same span as their clock-tree arcs (for
-``core_clk`` at ss, 3.35 to 3.67 ns at a sharp edge).
+early and late arrival at the register that stands for the mean arrival,
+with a sharp edge at the pin. The timing models carry the tree in their
+clock-tree arcs, which span all registers (for ``core_clk`` at ss, 3.36 to
+3.80 ns at a sharp edge).
 
 ============  =================  =================
 clock         ss_100C_1v60       ff_n40C_1v95
 ============  =================  =================
-``core_clk``  3.378 to 3.733 ns  1.204 to 1.331 ns
-``reg_clk``   0.628 to 0.694 ns  0.235 to 0.259 ns
+``core_clk``  3.467 to 3.832 ns  1.254 to 1.386 ns
+``reg_clk``   0.638 to 0.706 ns  0.242 to 0.267 ns
 ============  =================  =================
 
 The port budgets count from that mean arrival and not from the pin. A chip
@@ -124,7 +125,7 @@ high the synchronizers are bypassed and each pin drives its clears
 directly.
 
 The block bounds the wire from each reset pin to every clear by one core
-period (slack 12.596 ns for ``core_rst_n`` and 12.781 ns for ``reg_rst_n``
+period (slack 12.604 ns for ``core_rst_n`` and 12.770 ns for ``reg_rst_n``
 at ss). The chip needs no clocked budget for the resets. Note that the
 timing models carry a setup check on each reset pin against its clock. It
 stands for that inner bound, and the chip may leave the reset pins
@@ -157,11 +158,11 @@ ports                                                 clock         ``func``    
 
 The standalone constraints give each budget as a plain number from the
 clock edge at the pin. At ss the ``smp_*`` input maximum is
-5.3 + 3.733 = 9.033 ns, where 3.733 ns is the late arrival of the reference
+5.3 + 3.832 = 9.132 ns, where 3.832 ns is the late arrival of the reference
 register. Input maxima and output minima take its late arrival and the
 others its early one, as sign-off does. Inputs read the same slack under
 these numbers as under the project's own constraints (within 0.5 ps).
-Outputs read up to 0.257 ns less at ss and 0.109 ns less at ff, because
+Outputs read up to 0.110 ns less at ss and 0.113 ns less at ff, because
 sign-off credits the clock branch that an output register shares with the
 reference register, which a plain number can't.
 
@@ -171,33 +172,48 @@ Port timing of the models
 The table gives the worst slack of each interface in ``func`` mode, from
 the block's own netlist and parasitics with the standalone constraints
 (netlist) and from the timing model in a top level that holds the block
-(model), both under the same budgets. The two agree within 3 ps at ss and
-2 ps at ff on every port. No port path passes through an SRAM, so none of
+(model), both under the same budgets and with a sharp edge at every input.
+The two agree within 3 ps in setup and 4 ps in hold at ss, and within 2 ps
+at ff, on every port. No port path passes through an SRAM, so none of
 these figures rests on the SRAM's typical-only Liberty.
 
 =================  ===============  ===============  ===============  ===============
 ports              ss setup (ns)    ss hold (ns)     ff setup (ns)    ff hold (ns)
                    netlist / model  netlist / model  netlist / model  netlist / model
 =================  ===============  ===============  ===============  ===============
-``smp_i``          5.482 / 5.482    0.768 / 0.768    6.972 / 6.972    0.205 / 0.205
-``smp_q``          5.530 / 5.530    0.804 / 0.804    6.987 / 6.987    0.216 / 0.216
-``smp_valid``      5.691 / 5.691    0.625 / 0.625    7.009 / 7.009    0.164 / 0.164
-``smp_frame``      5.709 / 5.709    0.645 / 0.645    7.010 / 7.010    0.166 / 0.166
-``fwd_i``          4.643 / 4.641    1.147 / 1.146    6.156 / 6.155    0.364 / 0.364
-``fwd_q``          4.648 / 4.648    1.117 / 1.116    6.155 / 6.154    0.336 / 0.336
-``fwd_valid``      4.706 / 4.706    1.254 / 1.251    6.183 / 6.181    0.382 / 0.381
-``fwd_frame``      4.668 / 4.668    1.293 / 1.290    6.166 / 6.165    0.398 / 0.397
-``rpt_data``       3.798 / 3.795    0.607 / 0.605    5.485 / 5.484    0.156 / 0.155
-``rpt_valid``      4.523 / 4.523    0.738 / 0.735    5.677 / 5.676    0.191 / 0.190
-``rpt_ready``      2.261 / 2.261    1.643 / 1.643    5.449 / 5.449    0.494 / 0.494
-``reg_req``        9.012 / 9.012    0.449 / 0.449    10.798 / 10.798  0.103 / 0.103
-``reg_we``         10.014 / 10.014  0.893 / 0.893    11.131 / 11.131  0.224 / 0.225
-``reg_addr``       9.990 / 9.990    0.454 / 0.454    11.124 / 11.124  0.075 / 0.075
-``reg_wdata``      10.174 / 10.174  0.442 / 0.442    11.183 / 11.183  0.073 / 0.073
-``reg_rdata``      8.806 / 8.805    0.865 / 0.864    10.081 / 10.081  0.249 / 0.249
-``reg_ack``        9.170 / 9.168    1.085 / 1.084    10.131 / 10.130  0.322 / 0.322
-``scan_in``        7.071 / 7.071    0.584 / 0.584    8.794 / 8.794    0.144 / 0.144
-``scan_out``       7.783 / 7.782    0.629 / 0.626    8.968 / 8.967    0.150 / 0.150
+``smp_i``          5.405 / 5.405    0.851 / 0.851    6.934 / 6.934    0.239 / 0.239
+``smp_q``          5.434 / 5.434    0.883 / 0.883    6.943 / 6.943    0.250 / 0.250
+``smp_valid``      5.572 / 5.572    0.733 / 0.733    6.960 / 6.960    0.208 / 0.208
+``smp_frame``      5.591 / 5.591    0.753 / 0.753    6.959 / 6.959    0.211 / 0.211
+``fwd_i``          4.623 / 4.621    1.146 / 1.144    6.137 / 6.136    0.370 / 0.370
+``fwd_q``          4.627 / 4.625    1.117 / 1.116    6.140 / 6.139    0.345 / 0.345
+``fwd_valid``      4.677 / 4.677    1.257 / 1.254    6.162 / 6.161    0.391 / 0.390
+``fwd_frame``      4.659 / 4.659    1.271 / 1.267    6.150 / 6.150    0.400 / 0.399
+``rpt_data``       3.749 / 3.746    0.629 / 0.626    5.454 / 5.453    0.165 / 0.165
+``rpt_valid``      4.436 / 4.436    0.797 / 0.794    5.633 / 5.632    0.221 / 0.220
+``rpt_ready``      2.360 / 2.360    1.524 / 1.524    5.484 / 5.484    0.444 / 0.444
+``reg_req``        9.030 / 9.030    0.443 / 0.443    10.801 / 10.801  0.102 / 0.102
+``reg_we``         10.003 / 10.003  0.904 / 0.904    11.126 / 11.126  0.231 / 0.231
+``reg_addr``       9.977 / 9.977    0.451 / 0.451    11.117 / 11.117  0.074 / 0.074
+``reg_wdata``      10.174 / 10.174  0.441 / 0.441    11.182 / 11.182  0.072 / 0.072
+``reg_rdata``      8.839 / 8.838    0.836 / 0.835    10.085 / 10.084  0.242 / 0.241
+``reg_ack``        9.197 / 9.196    1.055 / 1.053    10.136 / 10.135  0.314 / 0.314
+``scan_in``        7.117 / 7.117    0.566 / 0.566    8.811 / 8.811    0.139 / 0.139
+``scan_out``       7.746 / 7.745    0.578 / 0.577    8.950 / 8.949    0.140 / 0.140
+=================  ===============  ===============  ===============  ===============
+
+The ``shift`` models were read back in the same way and agree with the
+netlist within the same margins. In ``shift`` every port but the scan
+ports has 28.8 ns or more of setup slack, and every port has the same hold
+slack as in ``func``. The scan ports, which the tester drives while
+shifting, read as follows.
+
+=================  ===============  ===============  ===============  ===============
+ports              ss setup (ns)    ss hold (ns)     ff setup (ns)    ff hold (ns)
+                   netlist / model  netlist / model  netlist / model  netlist / model
+=================  ===============  ===============  ===============  ===============
+``scan_in``        27.117 / 27.117  0.566 / 0.566    28.812 / 28.812  0.139 / 0.139
+``scan_out``       27.152 / 27.152  0.578 / 0.577    28.812 / 28.811  0.140 / 0.140
 =================  ===============  ===============  ===============  ===============
 
 The models' checks at the inputs already hold the block's 5% derates, but
@@ -239,6 +255,32 @@ To shift:
 
 Capture runs with ``scan_en`` low and is timed as ``func`` mode. No test
 patterns have been generated.
+
+Both modes hold ``scan_en`` by case analysis, so neither times the net
+itself. It reaches the scan enable of all 7,584 scan flops and the test
+enable of all 26 clock gates through a tree of 1,435 buffers and inverters,
+up to 25 in series. ``make check_scan_enable`` times it in a ``shift``
+session of its own with the case analysis removed and the shift input
+budget of 5.3 ns after the mean clock arrival. The table gives the
+figures of the final layout, with its parasitics of each corner.
+
+=========================================  ============  ============
+``scan_en``, from the shift edge            ss_100C_1v60  ff_n40C_1v95
+=========================================  ============  ============
+delay from the pin to the last pin          6.800 ns      2.472 ns
+latest arrival, budget included             12.100 ns     7.772 ns
+capture edge needed after that shift edge   13.817 ns     8.539 ns
+hold, ``scan_en`` changing at the edge      +1.665 ns     +0.531 ns
+=========================================  ============  ============
+
+The capture edge is needed latest at the test enable of
+``u_report.u_copy_gate``, whose clock arrives early. The tester must
+therefore leave one whole shift period (40 ns) between the last shift edge
+and the capture edge, and one between the capture edge and the next shift
+edge. That leaves 26.2 ns to spare at ss. A capture edge one functional
+period (13.33 ns) after the last shift edge would be too early at ss.
+``scan_en`` may change at the shift edge itself. The check fails if the
+needed edge lies beyond one shift period.
 
 Supply
 ------
@@ -284,8 +326,13 @@ Views
 -----
 
 All views are written into ``build/srch/views/`` by ``make views`` from the
-final database. Timing corners pair ss_100C_1v60 with the maximum RC rules
-and ff_n40C_1v95 with the minimum RC rules of the kit's extraction rules.
+final database and its DEF. Timing corners pair ss_100C_1v60 with the
+maximum RC rules and ff_n40C_1v95 with the minimum RC rules of the kit's
+extraction rules. The parasitics are extracted from the final DEF as
+sign-off extracts its own, with the kit's resistance for each cut layer
+(mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohms a cut). They are
+the same files as sign-off's parasitics of this layout but for the date
+line.
 
 ================================  ====================================================
 file                              content
@@ -298,8 +345,10 @@ file                              content
                                   instance, fill and tap cells included
 ``srch_max.spef``                 parasitics at maximum RC, for ss
 ``srch_min.spef``                 parasitics at minimum RC, for ff
-``srch_ss_100C_1v60.lib``         timing model of the block in ``func`` mode at ss
-``srch_ff_n40C_1v95.lib``         timing model of the block in ``func`` mode at ff
+``srch_func_ss_100C_1v60.lib``    timing model of the block in ``func`` mode at ss
+``srch_func_ff_n40C_1v95.lib``    timing model of the block in ``func`` mode at ff
+``srch_shift_ss_100C_1v60.lib``   timing model of the block in ``shift`` mode at ss
+``srch_shift_ff_n40C_1v95.lib``   timing model of the block in ``shift`` mode at ff
 ``srch_func_ss_100C_1v60.sdc``    standalone constraints of ``func`` at ss
 ``srch_func_ff_n40C_1v95.sdc``    standalone constraints of ``func`` at ff
 ``srch_shift_ss_100C_1v60.sdc``   standalone constraints of ``shift`` at ss
@@ -313,10 +362,19 @@ because the chip's drivers take that place and a timing model written with
 one counts that cell into every arc.
 
 Each timing model was written in a session of its own with one corner
-loaded, from the ``func`` constraints of its corner. To use one, read the
-cell Liberty of the same corner, clock the block's pins, derate the block's
-cell with the chip's other cells, and hold ``scan_en`` and ``test_mode`` at
-0. The models have no arcs from ``scan_en`` or ``test_mode``.
+loaded, from the standalone constraints of its mode and corner. The
+``shift`` models time the scan ports against their chain clocks and every
+other port as ``shift`` mode times it, with the 40 ns clocks. To use a
+model, read the cell Liberty of the same corner, clock the block's pins and
+derate the block's cell with the chip's other cells. Hold ``scan_en`` and
+``test_mode`` at 0 with a ``func`` model and at 1 with a ``shift`` model.
+
+The models carry no arc from ``scan_en`` or ``test_mode``, in either mode.
+Both modes hold these pins by case analysis, so no path starts at them and
+the model writer finds nothing to write. A change of ``scan_en`` between
+shift and capture is therefore not timed by the models. The chip times that
+net up to the block's pin, and the block's part is given under Scan (6.8 ns
+at ss, 2.5 ns at ff).
 
 For flat timing, read ``srch.v`` with the cells' Liberty of the corner and
 the SRAM Liberty, then the constraint file of the mode and corner, then the
@@ -326,28 +384,33 @@ The block was closed against a copy without that limit, which ``make kit``
 writes to ``build/srch/kit/``, and the constraints hold those pins to 0.4 ns
 instead.
 
+With a ``sky130_fd_sc_hd__buf_4`` added on every input but the clock pins,
+as the block was closed, the netlist, parasitics and standalone constraints
+give sign-off's worst setup and hold within 20 ps in both modes at both
+corners, on the same endpoints. The largest gap is 18 ps of setup in
+``func`` at ff, on the read of ``prof2a`` into its capture register. That
+path starts on the falling clock edge and ends on the rising one. Sign-off
+drives ``core_clk`` with a ``buf_4``, whose delay differs between the two
+edges, where the standalone files give the clock pins a sharp edge.
+
 Estimates and open items
 ------------------------
 
 - Paths into and out of the SRAMs rest on the SRAM's typical-only Liberty
   with a 10% derate, so the block's figures for those paths are estimates.
-  The worst setup path at ss (slack 0.845 ns in ``func``, which sets the
-  models' least period of 12.488 ns) runs between registers, the worst hold
-  path at ff (0.073 ns) comes from ``reg_wdata``, and the port figures above
+  The worst setup path at ss (slack 1.096 ns in ``func``, which sets the
+  models' least period of 12.237 ns) runs between registers. The worst hold
+  at ff is a removal check on the ``reg_clk`` reset synchronizer (0.096 ns
+  with ``buf_4`` drivers, as sign-off reads it), or 0.072 ns at
+  ``reg_wdata`` with a sharp edge at the inputs. The port figures above
   don't depend on the SRAM either.
 - The drop figure assumes 5 mW for each active SRAM, which is an estimate,
   because the SRAM has no characterized power.
-- There is no model of ``shift`` mode. Shift timing of the scan ports is in
-  the ``shift`` constraint files with the netlist and parasitics.
 - The top-level read-back timed the chip's wires as ideal and gave the
   block's inputs a sharp edge. A weaker driver than ``buf_4`` or more than
   10 fF on a port changes the figures.
-- The parasitics come from the layout's own extraction with the kit's
-  rules. Sign-off extracts its own, and the two have not been compared net
-  by net. With these SPEF and the standalone constraints the worst setup
-  slack at ss is 0.845 ns, where sign-off reads 1.097 ns on the same layout.
-  We did not trace the difference, so the views are the more pessimistic.
 - The GDS is a copy of the final GDS, and nothing but sign-off reads it.
-- ``make views`` ran in the closing sign-off run from a clean checkout of
-  revision ``525e056`` and built the same views, with every read-back
-  passing.
+- These views were made from a copy of the build folder of the signed-off
+  layout, and compared with a sign-off run on that layout with only its
+  timing checks (run record "Hand-off views"). They have not yet been made
+  in a whole sign-off run from a clean checkout.

@@ -7,8 +7,8 @@ VIEWS_WORK = $(VIEWS_DIR)/readback
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_STAMPS = $(VIEWS_DIR)/stamps
 
+# Every mode gets standalone constraints and a timing model at each corner.
 VIEWS_MODES = func shift
-VIEWS_MODEL_MODE = func
 # A timing corner pairs the cells' Liberty with an RC corner of the kit's
 # extraction rules: slow with maximum RC, fast with minimum RC.
 VIEWS_CORNERS = slow fast
@@ -16,7 +16,6 @@ VIEWS_LIB_slow = $(SLOW_LIB)
 VIEWS_LIB_fast = $(FAST_LIB)
 VIEWS_RC_slow = max
 VIEWS_RC_fast = min
-VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 views_corner = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(VIEWS_LIB_$(1))))
 VIEWS_CORNER_NAMES = $(foreach corner,$(VIEWS_CORNERS),$(call views_corner,$(corner)))
 
@@ -31,11 +30,18 @@ VIEWS_PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL)
 VIEWS_TOP_MARGIN = 40
 # Largest difference of port slack between a timing model and the block's
 # own netlist and parasitics, in ns. The models' tables moved port slacks by
-# at most 3 ps when the read-back was set up.
+# at most 4 ps when the read-back was set up.
 VIEWS_MODEL_TOLERANCE = 0.010
 # The resets have a bound on their wires inside the block and no clocked
 # budget, so the top level doesn't time them against the models.
 VIEWS_UNCLOCKED_PORTS = core_rst_n reg_rst_n
+
+# SIGN-OFF FIGURES
+# VIEWS_SIGNOFF_REPORT names the report.json of a sign-off run on the same
+# final DEF, whose worst setup and hold of each mode and corner the views
+# must meet within VIEWS_SIGNOFF_TOLERANCE ns. The word none leaves that
+# comparison out, and the read-back says so. Left unset, the read-back fails.
+VIEWS_SIGNOFF_TOLERANCE = 0.020
 
 # Stamps as in the Makefile, kept in the views folder.
 define views_stamp_rule
@@ -56,8 +62,9 @@ endef
 $(VIEWS_STAMPS):
 	mkdir -p $@
 
-# The final stage writes its DEF with its database.
+# The final stage writes its DEF and each corner's parasitics with its database.
 $(VIEWS_SOURCE)/srch.def: $(VIEWS_DB) ;
+$(VIEWS_SOURCE)/srch_%.spef: $(VIEWS_DB) ;
 
 # GDS
 $(call views_stamp,gds,$(VIEWS_SOURCE)/srch.gds)
@@ -65,30 +72,44 @@ $(call views_stamp,gds,$(VIEWS_SOURCE)/srch.gds)
 $(VIEWS_DIR)/srch.gds: $(VIEWS_STAMPS)/gds
 	cp $(VIEWS_SOURCE)/srch.gds $@
 
-# ABSTRACT, NETLISTS AND PARASITICS
-VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/,srch.lef srch.v srch_pg.v srch_max.spef srch_min.spef)
-$(call views_stamp,layout,$(VIEWS_DB) flow/views_layout.tcl scripts/abstract_obstructions.py $(TECH_LEF) \
-  $(VIEWS_RC_RULES).max.calibre $(VIEWS_RC_RULES).min.calibre,$(VIEWS_PHYSICAL_CELLS) $(VIEWS_SUPPLY_LAYER))
+# ABSTRACT AND NETLISTS
+VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/,srch.lef srch.v srch_pg.v)
+$(call views_stamp,layout,$(VIEWS_DB) flow/views_layout.tcl scripts/abstract_obstructions.py \
+  $(TECH_LEF),$(VIEWS_PHYSICAL_CELLS) $(VIEWS_SUPPLY_LAYER))
 
 $(VIEWS_LAYOUT) &: $(VIEWS_STAMPS)/layout
 	$(call views_run,views_layout,layout,VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
-	  VIEWS_RC_MAX=$(VIEWS_RC_RULES).max.calibre VIEWS_RC_MIN=$(VIEWS_RC_RULES).min.calibre \
 	  VIEWS_PHYSICAL_CELLS="$(VIEWS_PHYSICAL_CELLS)")
 	$(PYTHON) scripts/abstract_obstructions.py $(VIEWS_WORK)/srch_occupied.lef $(VIEWS_DIR)/srch.lef \
 	  --tech $(TECH_LEF) --layer $(VIEWS_SUPPLY_LAYER)
 
+# PARASITICS
+# The final stage extracts each corner as sign-off does, and the views take
+# its files.
+define views_spef_rule
+$(call views_stamp,spef-$(1),$(VIEWS_SOURCE)/srch_$(call views_corner,$(2)).spef)
+
+$(VIEWS_DIR)/srch_$(1).spef: $(VIEWS_STAMPS)/spef-$(1)
+	cp $(VIEWS_SOURCE)/srch_$(call views_corner,$(2)).spef $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_spef_rule,$(VIEWS_RC_$(corner)),$(corner))))
+VIEWS_SPEF = $(VIEWS_DIR)/srch_max.spef $(VIEWS_DIR)/srch_min.spef
+
 # STANDALONE CONSTRAINTS
 # $(call views_sdc_rule,MODE,CORNER): the mode's constraints resolved on the
-# layout at one corner, and the port slacks that the project's own
-# constraints give there.
+# layout at one corner, the project's input drivers apart, and the port
+# slacks that the project's own constraints give there.
 define views_sdc_rule
 $(call views_stamp,sdc-$(1)-$(2),$(VIEWS_DB) $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(SDC_FILES) $(SIGNOFF_SDC) \
   $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_sdc.tcl flow/views_timing.tcl)
 
-$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc: $(VIEWS_STAMPS)/sdc-$(1)-$(2)
+$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc $(VIEWS_WORK)/drivers_$(1)_$(call views_corner,$(2)).sdc &: \
+  $(VIEWS_STAMPS)/sdc-$(1)-$(2)
 	$$(call views_run,views_sdc,sdc_$(1)_$(call views_corner,$(2)),VIEWS_DB=$(VIEWS_DB) \
 	  VIEWS_LIB=$(VIEWS_LIB_$(2)) VIEWS_SPEF=$(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef \
-	  VIEWS_MODE_SDC=constraints/$(1).sdc VIEWS_CORNER=$(call views_corner,$(2)) VIEWS_OUT=$$@ \
+	  VIEWS_MODE_SDC=constraints/$(1).sdc VIEWS_CORNER=$(call views_corner,$(2)) \
+	  VIEWS_OUT=$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
+	  VIEWS_DRIVERS=$(VIEWS_WORK)/drivers_$(1)_$(call views_corner,$(2)).sdc \
 	  VIEWS_PORT_TIMING=$(VIEWS_WORK)/project_$(1)_$(call views_corner,$(2)).txt \
 	  VIEWS_CHECK_SETUP=$(VIEWS_WORK)/setup_project_$(1)_$(call views_corner,$(2)).txt \
 	  VIEWS_REFERENCES=$(VIEWS_WORK)/references_$(1)_$(call views_corner,$(2)).txt)
@@ -97,52 +118,58 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/srch_$(mode)_$(name).sdc))
 
 # TIMING MODELS
-# One corner a session, from the standalone constraints of the main mode,
-# which set no driving cell.
+# One mode and corner a session, from the standalone constraints, which set
+# no driving cell.
 define views_liberty_rule
-$(call views_stamp,lib-$(1),$(VIEWS_DB) $(VIEWS_DIR)/srch_$(VIEWS_MODEL_MODE)_$(call views_corner,$(1)).sdc \
-  $(VIEWS_DIR)/srch_$(VIEWS_RC_$(1)).spef $(VIEWS_LIB_$(1)) $(MACRO_LIB) flow/views_liberty.tcl flow/views_timing.tcl)
+$(call views_stamp,lib-$(1)-$(2),$(VIEWS_DB) $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
+  $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_liberty.tcl flow/views_timing.tcl)
 
-$(VIEWS_DIR)/srch_$(call views_corner,$(1)).lib: $(VIEWS_STAMPS)/lib-$(1)
-	$$(call views_run,views_liberty,lib_$(call views_corner,$(1)),VIEWS_DB=$(VIEWS_DB) \
-	  VIEWS_LIB=$(VIEWS_LIB_$(1)) VIEWS_SDC=$(VIEWS_DIR)/srch_$(VIEWS_MODEL_MODE)_$(call views_corner,$(1)).sdc \
-	  VIEWS_SPEF=$(VIEWS_DIR)/srch_$(VIEWS_RC_$(1)).spef VIEWS_OUT=$$@)
+$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).lib: $(VIEWS_STAMPS)/lib-$(1)-$(2)
+	$$(call views_run,views_liberty,lib_$(1)_$(call views_corner,$(2)),VIEWS_DB=$(VIEWS_DB) \
+	  VIEWS_LIB=$(VIEWS_LIB_$(2)) VIEWS_SDC=$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef VIEWS_OUT=$$@)
 endef
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_rule,$(corner))))
-VIEWS_LIBERTY = $(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/srch_$(name).lib)
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_rule,$(mode),$(corner)))))
+VIEWS_LIBERTY = $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/srch_$(mode)_$(name).lib))
 
 # READ-BACK
 # The netlist and parasitics with the standalone constraints, in each mode
-# and corner.
+# and corner, then with the project's input drivers added.
 define views_block_rule
 $(call views_stamp,block-$(1)-$(2),$(VIEWS_DIR)/srch.v $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
-  $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_readback_block.tcl flow/views_timing.tcl)
+  $(VIEWS_WORK)/drivers_$(1)_$(call views_corner,$(2)).sdc $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(VIEWS_LIB_$(2)) \
+  $(MACRO_LIB) flow/views_readback_block.tcl flow/views_timing.tcl)
 
-$(VIEWS_WORK)/block_$(1)_$(call views_corner,$(2)).txt: $(VIEWS_STAMPS)/block-$(1)-$(2)
+$(VIEWS_WORK)/block_$(1)_$(call views_corner,$(2)).txt $(VIEWS_WORK)/worst_$(1)_$(call views_corner,$(2)).txt &: \
+  $(VIEWS_STAMPS)/block-$(1)-$(2)
 	$$(call views_run,views_readback_block,block_$(1)_$(call views_corner,$(2)),VIEWS_NETLIST=$(VIEWS_DIR)/srch.v \
 	  VIEWS_LIB=$(VIEWS_LIB_$(2)) VIEWS_SDC=$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
-	  VIEWS_SPEF=$(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef VIEWS_PORT_TIMING=$$@ \
+	  VIEWS_SPEF=$(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef \
+	  VIEWS_PORT_TIMING=$(VIEWS_WORK)/block_$(1)_$(call views_corner,$(2)).txt \
+	  VIEWS_DRIVERS=$(VIEWS_WORK)/drivers_$(1)_$(call views_corner,$(2)).sdc \
+	  VIEWS_WORST=$(VIEWS_WORK)/worst_$(1)_$(call views_corner,$(2)).txt \
 	  VIEWS_CHECK_SETUP=$(VIEWS_WORK)/setup_block_$(1)_$(call views_corner,$(2)).txt)
 	@grep -h "worst setup" $(VIEWS_LOGS)/block_$(1)_$(call views_corner,$(2)).log
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_block_rule,$(mode),$(corner)))))
 
-# The abstract and timing model in a top level that holds the block, with
-# wires routed to its pins.
+# The abstract and each timing model in a top level that holds the block,
+# with wires routed to its pins.
 define views_top_rule
-$(call views_stamp,top-$(1),$(VIEWS_DIR)/srch.lef $(VIEWS_DIR)/srch_$(call views_corner,$(1)).lib $(VIEWS_DIR)/srch.v \
-  $(VIEWS_DIR)/srch_$(VIEWS_MODEL_MODE)_$(call views_corner,$(1)).sdc $(VIEWS_LIB_$(1)) $(TECH_LEF) $(SC_LEF) \
+$(call views_stamp,top-$(1)-$(2),$(VIEWS_DIR)/srch.lef $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).lib \
+  $(VIEWS_DIR)/srch.v $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc $(VIEWS_LIB_$(2)) $(TECH_LEF) $(SC_LEF) \
   $(TRACKS_TCL) flow/views_readback_top.tcl flow/views_timing.tcl,$(VIEWS_TOP_MARGIN) $(ROW_SITE) \
   $(PIN_LAYER_HOR) $(PIN_LAYER_VER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
-$(VIEWS_WORK)/top_$(call views_corner,$(1)).txt: $(VIEWS_STAMPS)/top-$(1)
-	$$(call views_run,views_readback_top,top_$(call views_corner,$(1)),VIEWS_LEF=$(VIEWS_DIR)/srch.lef \
-	  VIEWS_LIB=$(VIEWS_LIB_$(1)) VIEWS_MODEL=$(VIEWS_DIR)/srch_$(call views_corner,$(1)).lib \
-	  VIEWS_NETLIST=$(VIEWS_DIR)/srch.v VIEWS_SDC=$(VIEWS_DIR)/srch_$(VIEWS_MODEL_MODE)_$(call views_corner,$(1)).sdc \
-	  VIEWS_WORK=$(VIEWS_WORK)/top_$(call views_corner,$(1)) VIEWS_TOP_MARGIN=$(VIEWS_TOP_MARGIN) VIEWS_PORT_TIMING=$$@)
-	@grep -h "^pins agree\|^routed\|^the wire across" $(VIEWS_LOGS)/top_$(call views_corner,$(1)).log
+$(VIEWS_WORK)/top_$(1)_$(call views_corner,$(2)).txt: $(VIEWS_STAMPS)/top-$(1)-$(2)
+	$$(call views_run,views_readback_top,top_$(1)_$(call views_corner,$(2)),VIEWS_LEF=$(VIEWS_DIR)/srch.lef \
+	  VIEWS_LIB=$(VIEWS_LIB_$(2)) VIEWS_MODEL=$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).lib \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/srch.v VIEWS_SDC=$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
+	  VIEWS_WORK=$(VIEWS_WORK)/top_$(1)_$(call views_corner,$(2)) VIEWS_TOP_MARGIN=$(VIEWS_TOP_MARGIN) \
+	  VIEWS_PORT_TIMING=$$@)
+	@grep -h "^pins agree\|^routed\|^the wire across" $(VIEWS_LOGS)/top_$(1)_$(call views_corner,$(2)).log
 endef
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_top_rule,$(corner))))
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_top_rule,$(mode),$(corner)))))
 
 # The abstract against the final DEF, with the pin table.
 $(call views_stamp,abstract,$(VIEWS_DIR)/srch.lef $(VIEWS_SOURCE)/srch.def scripts/check_abstract.py \
@@ -155,7 +182,7 @@ $(VIEWS_WORK)/pins.txt: $(VIEWS_STAMPS)/abstract
 
 VIEWS_READBACK = $(VIEWS_WORK)/pins.txt \
   $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/block_$(mode)_$(name).txt)) \
-  $(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/top_$(name).txt)
+  $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/top_$(mode)_$(name).txt))
 
 # Every read-back must agree before the views count as made.
 $(call views_stamp,compare,$(VIEWS_READBACK) $(VIEWS_SDC) scripts/compare_port_timing.py,$(VIEWS_MODEL_TOLERANCE) \
@@ -163,8 +190,20 @@ $(call views_stamp,compare,$(VIEWS_READBACK) $(VIEWS_SDC) scripts/compare_port_t
 
 $(VIEWS_WORK)/pass: $(VIEWS_STAMPS)/compare
 	$(PYTHON) scripts/compare_port_timing.py --work $(VIEWS_WORK) --modes $(VIEWS_MODES) \
-	  --corners $(VIEWS_CORNER_NAMES) --model-mode $(VIEWS_MODEL_MODE) --tolerance $(VIEWS_MODEL_TOLERANCE) \
+	  --corners $(VIEWS_CORNER_NAMES) --tolerance $(VIEWS_MODEL_TOLERANCE) \
 	  --unclocked $(VIEWS_UNCLOCKED_PORTS) --table $(VIEWS_WORK)/port_timing.txt
 	touch $@
 
-views: $(VIEWS_DIR)/srch.gds $(VIEWS_LAYOUT) $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_WORK)/pass
+# The worst slacks of the netlist with parasitics against sign-off's. Only the
+# report's figures are read, and none of its checks is run or repeated. The
+# comparison reads a few small files, so it runs every time and never misses
+# a report that a later sign-off run has rewritten.
+VIEWS_WORST = $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/worst_$(mode)_$(name).txt))
+
+$(VIEWS_WORK)/signoff.txt: $(VIEWS_WORST) $(VIEWS_SOURCE)/srch.def scripts/compare_signoff.py FORCE
+	$(PYTHON) scripts/compare_signoff.py --report '$(VIEWS_SIGNOFF_REPORT)' --work $(VIEWS_WORK) \
+	  --modes $(VIEWS_MODES) --corners $(VIEWS_CORNER_NAMES) --tolerance $(VIEWS_SIGNOFF_TOLERANCE) \
+	  --def $(VIEWS_SOURCE)/srch.def --constraints $(SDC_FILES) --table $@
+
+views: $(VIEWS_DIR)/srch.gds $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_WORK)/pass \
+  $(VIEWS_WORK)/signoff.txt

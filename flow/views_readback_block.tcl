@@ -3,7 +3,8 @@ set_thread_count $::env(THREADS)
 
 # The netlist, parasitics and standalone constraints as an integrator reads
 # them, without the database.
-require_files $::env(VIEWS_LIB) $::env(MACRO_LIB) $::env(VIEWS_NETLIST) $::env(VIEWS_SDC) $::env(VIEWS_SPEF)
+require_files $::env(VIEWS_LIB) $::env(MACRO_LIB) $::env(VIEWS_NETLIST) $::env(VIEWS_SDC) $::env(VIEWS_SPEF) \
+  $::env(VIEWS_DRIVERS)
 read_liberty $::env(VIEWS_LIB)
 read_liberty $::env(MACRO_LIB)
 read_verilog $::env(VIEWS_NETLIST)
@@ -51,5 +52,37 @@ write_port_slacks $::env(VIEWS_PORT_TIMING) [timed_ports]
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 report_checks -path_delay max -format full -group_path_count 1 -digits 3
-puts [format "%s: worst setup %.3f ns, worst hold %.3f ns" [file tail $::env(VIEWS_SDC)] \
-  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+report_checks -path_delay min -format full -group_path_count 1 -digits 3
+
+# WORST PATHS
+# One line a check and state of the inputs: CHECK INPUTS SLACK STARTPOINT
+# ENDPOINT, with recovery and removal counted as setup and hold.
+proc worst_paths {channel inputs} {
+  set summary {}
+  foreach {side check} {max setup min hold} {
+    set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no $check path under $::env(VIEWS_SDC)"
+    }
+    set slack [get_property $path slack]
+    if {abs($slack - [sta::worst_slack_cmd $side] * 1e9) > 1e-5} {
+      error "the worst $check path does not carry the worst $check slack"
+    }
+    puts $channel [format "%s %s %.6f %s %s" $check $inputs $slack [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+    lappend summary [format "worst %s %.3f ns" $check $slack]
+  }
+  return [join $summary {, }]
+}
+
+set channel [open $::env(VIEWS_WORST) w]
+set sharp [worst_paths $channel sharp]
+
+# Sign-off drives the inputs as the project's constraints do. The parasitics
+# are read again after the drivers, as after a load that is set late.
+source $::env(VIEWS_DRIVERS)
+read_spef $::env(VIEWS_SPEF)
+set driven [worst_paths $channel driven]
+close $channel
+report_checks -path_delay min -format full -group_path_count 1 -digits 3
+puts "[file tail $::env(VIEWS_SDC)]: $sharp; with the input drivers, $driven"

@@ -279,6 +279,38 @@ foreach entry $trace {
 set channel [open $::env(VIEWS_OUT) w]
 puts $channel [join $output "\n"]
 close $channel
+
+# INPUT DRIVERS
+# The project's driving cells on every input but the clock pins, which the
+# read-back adds to compare with sign-off. A driver on a clock pin would move
+# the edge that the port delays above count from.
+set clock_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_pins [get_full_name $source]
+  }
+}
+set drivers {}
+foreach entry $trace {
+  set words [lindex $entry 2]
+  if {[lindex $words 0] ne "set_driving_cell"} {
+    continue
+  }
+  set objects [lindex $words end]
+  if {[lsort -unique [lmap object $objects { handle_type $object }]] ne "Port"} {
+    error "set_driving_cell does not end with its ports: $words"
+  }
+  set names {}
+  foreach port $objects {
+    if {[get_full_name $port] ni $clock_pins} {
+      lappend names [get_full_name $port]
+    }
+  }
+  lappend drivers "[join [lrange $words 0 end-1]] \[get_ports [list [port_patterns $names]]\]"
+}
+set channel [open $::env(VIEWS_DRIVERS) w]
+puts $channel [join $drivers "\n"]
+close $channel
 puts "wrote $::env(VIEWS_OUT): [llength $trace] commands of constraints/$mode.sdc"
 # Commands that the clock-arrival procedures run while they measure, such as
 # setting a clock propagated that is already so, are not constraints of the mode.

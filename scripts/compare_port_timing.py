@@ -85,7 +85,6 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--model-mode", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ns between a timing model and the netlist")
     parser.add_argument("--unclocked", nargs="*", default=[], help="ports that the models don't time")
     parser.add_argument("--table", required=True)
@@ -113,33 +112,34 @@ def main():
             lines.append(f"{mode:6} {corner:16} {len(block):5}  {gaps[0]:17.3f} {gaps[1]:5.3f}")
 
     # TIMING MODELS AGAINST THE NETLIST
-    lines.append("")
-    lines.append(f"timing model in a top level against the netlist with parasitics, {args.model_mode} mode, worst slack (ns)")
-    tables = []
-    for corner in args.corners:
-        stem = f"{args.model_mode}_{corner}"
-        block = read_slacks(f"{work}/block_{stem}.txt")
-        model = read_slacks(f"{work}/top_{corner}.txt")
-        for name in args.unclocked:
-            if name not in block or name not in model:
-                faults.append(f"{corner} model: no port {name}")
-            elif not math.isinf(model[name][0]) or not math.isinf(model[name][1]):
-                faults.append(f"{corner} model: {name} is timed at the top level")
-        timed = {name: values for name, values in block.items() if name not in args.unclocked}
-        gaps = compare(f"{corner} model", timed, {name: model[name] for name in timed if name in model},
-                       args.tolerance, args.tolerance, faults)
-        tables.append((worst_by_group(block), worst_by_group(model)))
-        lines.append(f"{corner}: largest gap setup {gaps[0]:.3f} ns, hold {gaps[1]:.3f} ns")
-    lines.append(f"{'':16}" + "".join(f" {corner:35}" for corner in args.corners))
-    lines.append(f"{'':16}" + f" {'setup':17} {'hold':17}" * len(args.corners))
-    lines.append(f"{'port':16}" + f" {'netlist':>8} {'model':>8}" * (2 * len(args.corners)))
-    for key in sorted(tables[0][0], key=str):
-        row = f"{key:16}"
-        for block, model in tables:
-            for side in (0, 1):
-                row += "".join(f" {value:8.3f}" if not math.isinf(value) else f" {'-':>8}"
-                               for value in (block[key][side], model[key][side]))
-        lines.append(row)
+    for mode in args.modes:
+        lines.append("")
+        lines.append(f"timing model in a top level against the netlist with parasitics, {mode} mode, worst slack (ns)")
+        tables = []
+        for corner in args.corners:
+            stem = f"{mode}_{corner}"
+            block = read_slacks(f"{work}/block_{stem}.txt")
+            model = read_slacks(f"{work}/top_{stem}.txt")
+            for name in args.unclocked:
+                if name not in block or name not in model:
+                    faults.append(f"{stem} model: no port {name}")
+                elif not math.isinf(model[name][0]) or not math.isinf(model[name][1]):
+                    faults.append(f"{stem} model: {name} is timed at the top level")
+            timed = {name: values for name, values in block.items() if name not in args.unclocked}
+            gaps = compare(f"{stem} model", timed, {name: model[name] for name in timed if name in model},
+                           args.tolerance, args.tolerance, faults)
+            tables.append((worst_by_group(block), worst_by_group(model)))
+            lines.append(f"{corner}: largest gap setup {gaps[0]:.3f} ns, hold {gaps[1]:.3f} ns")
+        lines.append(f"{'':16}" + "".join(f" {corner:35}" for corner in args.corners))
+        lines.append(f"{'':16}" + f" {'setup':17} {'hold':17}" * len(args.corners))
+        lines.append(f"{'port':16}" + f" {'netlist':>8} {'model':>8}" * (2 * len(args.corners)))
+        for key in sorted(tables[0][0], key=str):
+            row = f"{key:16}"
+            for block, model in tables:
+                for side in (0, 1):
+                    row += "".join(f" {value:8.3f}" if not math.isinf(value) else f" {'-':>8}"
+                                   for value in (block[key][side], model[key][side]))
+            lines.append(row)
 
     with open(args.table, "w") as table:
         table.write("\n".join(lines) + "\n")
