@@ -117,6 +117,7 @@ CI_FLOORPLAN_CHECK ?= check_floorplan
 
 ci:
 	$(MAKE) cases_check
+	$(MAKE) sram_model_check
 	$(SIGNOFF) run signoff/srch.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(OUT)/signoff/ci
 	$(MAKE) $(CI_PLACE)
 	$(MAKE) check_constraints CHECK_DB=$(OUT)/$(CI_PLACE)/srch.odb
@@ -166,6 +167,7 @@ signoff: synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS) views
 	$(MAKE) check_constraints
 	$(MAKE) scan_shift SCAN_NETLIST=$(OUT)/final/srch.v
 	$(MAKE) reset_x
+	$(MAKE) sram_model_check
 	$(SIGNOFF) run signoff/srch.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) compare_signoff SIGNOFF_REPORT=$(SIGNOFF_REPORT)
 

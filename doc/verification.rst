@@ -33,7 +33,8 @@ run               content
 ``window``        window 0xFFFF, a window across the frame end, a window moved
                   1,000 chips earlier, windows 20, 300, 300, 60 in short dwells
 ``frames``        three frame boundaries with STTD on, an in-line strobe, a wrap
-                  without strobe and a late strobe
+                  without strobe, a dwell whose first symbol lies past the frame
+                  end, and a late strobe
 ``strobe``        an early strobe, a strobe on the second sample of a chip, no
                   strobe after a core reset
 ``reset_core``    core reset alone in mid-traffic and in mid-report, at 6 cycles,
@@ -62,13 +63,105 @@ must be forwarded. The checks were seen to fail on three edited copies of the
 RTL, one with both reset synchronizers bypassed, one with only the register
 port's bypassed and one with a third synchronizer stage.
 
+In ``frames`` processing crosses the first frame end inside a dwell, with the
+in-line strobe. Before the second frame end a dwell of 5 pairs at window 511
+ends on symbol 147, so its bound is the last chip of the frame. The one-pair
+dwell after it, at window 510, starts on symbol 0 of the next frame, 510 chips
+past the frame end, which the dwell-start arithmetic reaches only through its
+frame-wrap arm. Two edited copies of the sequencer, one that never takes the
+arm and one that subtracts 38,144 instead of 38,400 there, both fail ``frames``
+at that dwell's report and pass the previous ``frames`` case, which never
+reached the arm.
+
 The workload run prints ``FIGURE symbol_cycles 4336`` (read from
 ``SYMBOL_CYCLES``, limit 4,500) and ``FIGURE forward_latency 4`` (measured at
-the ports on every sample, limit 4). In the sign-off run named below the twelve
-runs took 35.3 s together. With ``make bench`` they took 29.3 s on a lightly
-loaded machine, of which ``frames`` took 19.4 s, and up to 40.8 s (``frames``
-25.8 s) while other jobs shared the machine. The margin to the 40 s limit
-therefore rests on ``frames``.
+the ports on every sample, limit 4).
+
+Run time
+--------
+
+The sign-off command adds up the CPU seconds that each run prints and notes a
+total over 40 s, because its gate-level and mutant checks repeat the runs many
+times. The twelve cases cover 2.52 million core cycles, of which ``frames``
+takes 1.57 million (62%), so ``frames`` decides most of the total.
+
+We profiled the sign-off command's build of the bench with callgrind on
+``smoke``, whose instruction counts do not depend on the load, and timed every
+run. Reading the cases costs nothing measurable, and the testbench's own
+processes and checks cost a few percent. Two causes stood out:
+
+- The kit's SRAM model wakes up 1 ns after every rising edge of each of its
+  clocks to make its output unknown, through the simulator's timing scheduler.
+  The nine clocked ports did so in every cycle. With the model described
+  below, ``smoke`` took 1,059 million instructions instead of 1,426 million
+  (26% fewer).
+- The check that ``reg_ack`` is low half a cycle after ``reg_rst_n`` falls was
+  the only process on the falling edge of ``reg_clk``, so the simulator
+  evaluated the design there too. It cost 39 million instructions (4%).
+
+We fixed both:
+
+- ``tb/sram_model.v`` is the project's own model of the macro, and
+  ``signoff/srch.toml`` names it as the macro's model, so the bench, coverage,
+  mutant and gate-level checks all use it. It takes its inputs at the rising
+  edge, writes at the falling edge and gives read data 3 ns after the falling
+  edge, as the kit's model does. Its output becomes unknown at the rising edge
+  itself, after every register has sampled it, instead of 1 ns later, so the
+  unknown window starts earlier and ends at the same time.
+  ``make sram_model_check`` compares it with the kit's model on 512 writes
+  and 40,000 cycles of random accesses, at every rising edge and 3.5 ns after
+  every falling edge that follows a read (88,624 values). It fails on a copy
+  of the model with one write-mask bit moved.
+- The ``reg_ack`` check now waits for the falling edges of ``reg_clk`` by
+  time, and only while ``reg_rst_n`` is low, where it can fail. It checks the
+  same edges, and on a copy of the RTL whose handshake levels reset
+  synchronously ``reset_reg`` gives the same 45 failures at the same edges as
+  before. It also fails when ``reg_clk`` is not low at the time it checks,
+  which a copy of the bench with the clock starting high showed. It costs 12
+  million instructions, and ``smoke`` now takes 1,033 million (28% fewer than
+  before).
+
+The sign-off command builds the bench with fixed options (``-O1``,
+``--x-assign unique``, ``--x-initial unique``, one thread, four output groups),
+and no key of ``signoff/srch.toml`` changes them. In our own build ``-O2``
+and ``-O3`` gave 3% fewer instructions and ``--x-assign fast`` none. ``make
+bench`` now builds with the sign-off command's options, so its seconds compare
+with the sign-off figure, runs four runs side by side, and rebuilds only when
+the content of a source or an option changes.
+
+=================  =============  =============
+run                loaded (s)     two idle
+                                  cores (s)
+=================  =============  =============
+``smoke``          0.50 / 0.37    0.55 / 0.36
+``sttd``           1.33 / 0.70    0.88 / 0.78
+``regs``           1.12 / 0.80    1.09 / 0.66
+``rewrite``        1.54 / 1.08    1.53 / 0.71
+``window``         2.26 / 1.61    1.90 / 1.28
+``frames``         22.56 / 16.65  21.60 / 17.03
+``strobe``         1.06 / 0.84    0.91 / 0.80
+``reset_core``     1.38 / 0.95    1.21 / 1.01
+``reset_reg``      0.89 / 0.81    1.04 / 0.75
+``reset_both``     1.00 / 0.58    0.94 / 0.55
+``backpressure``   1.35 / 0.60    1.14 / 0.79
+``workload``       1.08 / 0.95    1.56 / 0.90
+total              36.06 / 25.94  34.34 / 25.60
+=================  =============  =============
+
+Each entry gives the CPU seconds before and after the change (before / after),
+from the sign-off command's build of the bench. "Before" is revision ``72b4e07`` with the kit's
+SRAM model, "after" is this bench with our model and the new ``frames`` case,
+which is 10,000 cycles longer. The two builds ran each case side by side, so
+both saw the same load. In the first column eleven further simulations kept
+the machine busy (load average 2.7 to 9 on 15 cores). In the second the pair
+was pinned to two cores that nothing else used (load average 2). A single
+run varies by up to 20% between repetitions, so the short runs can come out
+either way.
+
+The sign-off command's own figure (``rtl_simulation_s``, ``signoff run
+signoff/srch.toml --only bench -j 4``) was 35.8 s before the change, while six
+layout jobs ran (load average 5), and 24.6 s after it (load average 2), with
+``frames`` at 21.8 s and 15.1 s.
 
 Coverage and mutants
 --------------------
@@ -79,24 +172,25 @@ Both are the sign-off command's checks. CI runs them on every landing, with
 ==================================  =================  =========
 figure                              result             bar
 ==================================  =================  =========
-lines                               812 of 814, 99.8%  90%
-branches                            336 of 339, 99.1%  90%
+lines                               814 of 814, 100%   90%
+branches                            337 of 339, 99.4%  90%
 mutants over all modules            27 of 30           26
 mutants in control logic            17 of 20           14
 ==================================  =================  =========
 
 The figures are from ``signoff run signoff/srch.toml --only
-design,bench,coverage,mutants -j 4`` on the bench of revision ``842a225``
-(the RTL of ``34adeb8``). That run took 6 min 14 s, and ``--only coverage`` alone took
-50 s. Three branches are not reached:
+design,bench,coverage,mutants,macros,gatesim -j 4`` on the bench, ``frames``
+case and SRAM model described under Run time, with the RTL of ``34adeb8``. That
+run took 10 min 44 s. Its checks ran side by side, the mutants for 10 min 41 s,
+the gate-level runs for 7 min 8 s and coverage for 2 min 46 s. All 24
+gate-level items passed with our SRAM model, on the synthesized and final
+netlists then in the main build. The earlier figures, 812 lines
+and 336 branches with the same mutant counts, came from the bench of revision
+``842a225``, before ``frames`` reached the frame-wrap arm of the dwell-start
+arithmetic. Two branches are not reached:
 
 - the test-mode arm of the reset synchronizer, because the testbench holds
   ``test_mode`` at 0,
-- the frame-wrap arm of the dwell-start arithmetic (``position_sum >= FRAME``
-  in the sequencer), which needs the bound of a dwell in the last 512 chips of
-  a frame and a window change that moves its first symbol past the frame end.
-  With a constant window the first symbol is the one at the bound. Only
-  ``frames`` reaches a frame end, and its window stays at 512,
 - the word arm of the wait step in the cycle after a symbol start, which can
   never be taken for the reason given for mutant 2 below.
 
@@ -150,6 +244,9 @@ check                           what it holds                                   
                                 its length
 ``tests/reset_x``               no unknown control output after both resets,    ``reset_x``
                                 in four-state simulation of RTL and netlist
+``tb/sram_model_check.sv``      the project's SRAM model gives the kit model's  ``sram_model_check``
+                                read data at every rising edge and after every
+                                falling edge
 ==============================  ==============================================  ===========================
 
 Not checked
@@ -165,3 +262,10 @@ Not checked
 - The release edges are checked in zero-delay simulation, where edge 1 is
   always the first edge after the pin rises. A release close to an edge in
   silicon may be seen one edge later, which no simulation here shows.
+- The SRAM model check compares read data only. The unknown windows are not
+  compared, because an unknown value is an arbitrary one in two-state
+  simulation. ``make ci`` does not run the check yet.
+- Processing crosses a frame end inside a dwell only at the in-line strobe of
+  ``frames``. At its wrap without strobe a dwell now ends on symbol 147 and the
+  next starts on symbol 0, to reach the frame-wrap arm, and a third frame would
+  add 750,000 cycles to the longest run.

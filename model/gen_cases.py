@@ -458,11 +458,19 @@ def case_frames():
     dwells = case.dwells()
     n, kind, address, _ = case.events[threshold_event]
     case.events[threshold_event] = (n, kind, address, profile_threshold(dwells[0], 10))
-    case.write(inside(dwells[18]), DWELL, 1)
-    case.write(inside(dwells[18]), THRESHOLD, profile_threshold(dwells[0], 10) // pairs)
+    # The dwell before the second frame end moves to window 511 and ends on
+    # symbol 147, so that its bound is the last chip of the frame. The next
+    # dwell, at window 510, then starts on symbol 0 of the following frame,
+    # 510 chips past the frame end, and the dwell-start arithmetic has to wrap
+    # its frame position.
+    threshold = profile_threshold(dwells[0], 10)
+    write_settings(case, inside(dwells[17]), window=window - 1, pairs=5, threshold=threshold * 5 // pairs)
+    write_settings(case, inside(dwells[18]), window=window - 2, pairs=1, threshold=threshold // pairs)
     case.run()
-    third = case.dwells()[18]
-    assert SYMBOLS_FROM_FRAME_START or (third.symbols[-1][0] >= 301 and third.outcome == "reported")
+    second, third = case.dwells()[9], case.dwells()[19]
+    assert SYMBOLS_FROM_FRAME_START or (second.symbols[0][2] > second.symbols[-1][2] and second.outcome == "reported")
+    assert SYMBOLS_FROM_FRAME_START or ((third.bound - third.frame_chip) % FRAME_CHIPS == FRAME_CHIPS - 1
+                                        and third.symbols[0][2] == 0 and third.outcome == "reported")
     inline = after((sample_cycle(START + FRAME_SAMPLES),) * 2)
     case.read(inline, REALIGNS)
     case.read(inline + 6, STATUS, 0x1)
@@ -470,10 +478,13 @@ def case_frames():
     case.run()
     last = [d for d in case.dwells("reported") if d.frame_chip != third.frame_chip][0]
     case = rebuild(case, end_after(last))
-    case.comments += [f"window {window} and dwells of {pairs} pairs, so processing crosses the frame end "
-                      "at symbols 0, 150 and 300 of the run, with STTD on",
+    case.comments += [f"window {window} and dwells of {pairs} pairs with STTD on, so processing crosses the "
+                      "first frame end inside a dwell",
                       "the strobe one frame after the first is in line and REALIGNS stays 0, the next "
                       "frame end has no strobe and the count wraps by itself",
+                      f"a dwell of 5 pairs at window {window - 1} ends on symbol 147 of the second frame, and "
+                      f"the one-pair dwell after it, at window {window - 2}, starts on symbol 0 of the next "
+                      "frame, which the dwell-start arithmetic reaches through its frame wrap",
                       f"a late strobe {lateness} chips after that wrap realigns, REALIGNS reads 1, and "
                       "the one-pair dwell after it is reported"]
     return case

@@ -16,6 +16,10 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# The project's model of the macro. Its output turns unknown at the rising
+# edge instead of 1 ns later, which spares a timed wake-up per port and cycle,
+# and its read data equal the kit model's (make sram_model_check).
+model = ["tb/sram_model.v"]
 # Run-time copy of the kit's LEF with an antenna gate area on every input pin,
 # written by scripts/sram_views.py, so that the antenna check sees the macro's inputs.
 lef = "build/srch/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
