@@ -156,7 +156,7 @@ export ROUTE_THREADS = 8
 # PARASITICS
 # Each corner is extracted with the kit's rules for its RC corner, as sign-off
 # extracts: maximum RC at ss, minimum at ff and nominal at tt.
-RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 export RCX_RULES_SLOW = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 export RCX_RULES_FAST = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 export RCX_RULES_TYPICAL = $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
