@@ -9,9 +9,10 @@ is given in the interface specification. These notes give what the chip
 needs to place, feed, clock, constrain and test it.
 
 Every figure below comes from the views that ``make views`` wrote from the
-final database of revision ``c816f69``, the layout that was signed off, and
-from our read-back of them in the same run, unless it names another run. The
-run record "Hand-off views" gives that run.
+final database of revision ``c816f69``, the layout that was signed off in
+1.0 and rebuilt unchanged in 1.0.1, and from our read-back of them in the
+same run, unless it names another run. The run record "Hand-off views" gives
+that run.
 
 Outline and pins
 ----------------
@@ -264,14 +265,14 @@ session of its own with the case analysis removed and the shift input
 budget of 5.3 ns after the mean clock arrival. The table gives the
 figures of the final layout, with its parasitics of each corner.
 
-=========================================  ============  ============
+==========================================  ============  ============
 ``scan_en``, from the shift edge            ss_100C_1v60  ff_n40C_1v95
-=========================================  ============  ============
+==========================================  ============  ============
 delay from the pin to the last pin          6.800 ns      2.472 ns
 latest arrival, budget included             12.100 ns     7.772 ns
 capture edge needed after that shift edge   13.817 ns     8.539 ns
 hold, ``scan_en`` changing at the edge      +1.665 ns     +0.531 ns
-=========================================  ============  ============
+==========================================  ============  ============
 
 The capture edge is needed latest at the test enable of
 ``u_report.u_copy_gate``, whose clock arrives early. The tester must
@@ -410,7 +411,8 @@ Estimates and open items
   block's inputs a sharp edge. A weaker driver than ``buf_4`` or more than
   10 fF on a port changes the figures.
 - The GDS is a copy of the final GDS, and nothing but sign-off reads it.
-- These views were made from a copy of the build folder of the signed-off
-  layout, and compared with a sign-off run on that layout with only its
-  timing checks (run record "Hand-off views"). They have not yet been made
-  in a whole sign-off run from a clean checkout.
+- The figures above were first taken on a copy of the build folder of the
+  signed-off layout (run record "Hand-off views"). The whole sign-off run of
+  1.0.1 from a clean checkout of ``495f951`` built the same views and found
+  each mode's and corner's worst setup and hold within 20 ps of its own
+  (run record "Sign-off run of 1.0.1").
