@@ -14,15 +14,16 @@ shell, at ss_100C_1v60 and ff_n40C_1v95, one corner a session. Each session
 reads the shift constraints, removes the case analysis on ``scan_en`` and
 gives it the budget that the shift mode gives every input: at most 5.3 ns
 and at least 0 ns after the mean clock arrival, against each clock. A pin is
-judged against its own clock only. The script extracts the parasitics with
-the kit's maximum RC rules at ss and minimum RC rules at ff, after setting
-the kit's cut resistances on the technology (mcon 9.3, via 4.5, via2 and
-via3 3.41, via4 0.38 ohm), because the technology LEF gives via3 and via4
-far less (0.38 and 0.006 ohm). For comparison we ran it once more on the SPEF that
-the sign-off command wrote for the same layout (``signoff run --only
-slack,clocks``). ``make check_scan_enable`` (part of ``make`` and
-``make signoff``) runs both corners on the final stage's SPEF of each
-corner, which equals sign-off's, and fails if either fails.
+judged against its own clock only. While the check was set up, the script
+extracted the parasitics itself with the kit's maximum RC rules at ss and
+minimum RC rules at ff, after setting the kit's cut resistances on the
+technology (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm). It was
+also run on the SPEF that the sign-off command wrote for the same layout
+(``signoff run --only slack,clocks``), and both are shown below as "own RC"
+and "sign-off RC". The script now reads the final stage's SPEF of each
+corner, which equals sign-off's, so ``make check_scan_enable`` (part of
+``make`` and ``make signoff``) gives the sign-off RC column, and fails if
+either corner fails.
 
 Tree
 ----

@@ -33,22 +33,8 @@ read_db $::env(SCAN_ENABLE_DB)
 set block [ord::get_db_block]
 
 # PARASITICS
-# A SPEF is read as it is. Anything else is taken as the extraction rules of
-# the corner. The technology LEF gives via3 and via4 far less than the kit's
-# cut resistance, so the kit's values are set on the cut layers first.
-set parasitics $::env(SCAN_ENABLE_PARASITICS)
-if {[file extension $parasitics] eq ".spef"} {
-  set spef $parasitics
-} else {
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $parasitics
-  set spef [file rootname $report_file].spef
-  write_spef $spef
-}
-read_spef $spef
+# The final stage's SPEF of the corner, extracted as sign-off extracts.
+read_spef $::env(SCAN_ENABLE_PARASITICS)
 
 # CONSTRAINTS
 # The mode's constraints hold scan_en by case analysis. Here it is released
@@ -342,7 +328,7 @@ proc say {text} {
   puts $text
 }
 say "session: $session"
-say "parasitics: $spef"
+say "parasitics: $::env(SCAN_ENABLE_PARASITICS)"
 say [format "input budget: %.3f ns after the mean clock arrival, minimum 0.000 ns" $input_ns]
 foreach clock $clocks {
   say [format "reference of %s: %s, %.3f to %.3f ns" [get_name $clock] [get_full_name $reference_pin([get_name $clock])] \
