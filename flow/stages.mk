@@ -165,7 +165,10 @@ define scan_enable_run
 
 endef
 
-$(FLOW_CHECK_DIR)/scan_enable.pass: $(FINAL_DIR)/srch.odb scripts/scan_enable_timing.tcl $(TIMING_MODES) $(MACRO_LIB)
+$(call content_stamp,scan-enable,$(FINAL_DIR)/srch.odb scripts/scan_enable_timing.tcl $(TIMING_MODES) $(MACRO_LIB),\
+  $(SCAN_ENABLE_INPUT_NS) $(SCAN_ENABLE_PERIOD_NS) $(SCAN_ENABLE_CORNERS))
+
+$(FLOW_CHECK_DIR)/scan_enable.pass: $(call stamp,scan-enable)
 	@mkdir -p $(SCAN_ENABLE_DIR)
 	$(foreach corner,$(SCAN_ENABLE_CORNERS),$(call scan_enable_run,$(corner)))
 	@grep -h '^capture edge\|^shift period' $(SCAN_ENABLE_DIR)/*.rpt
