@@ -49,6 +49,7 @@ CHECK_DIR := $(OUT)/checks
 include tools/check.mk
 -include flow/stages.mk
 include flow/views.mk
+include flow/power.mk
 
 # KIT
 KIT_APPROVED := $(KIT)/approved.txt
@@ -157,7 +158,8 @@ check_constraints: $(CHECK_DB)
 # FLOW_RESULTS comes from flow/stages.mk and holds every file that signoff/srch.toml names.
 # SIGNOFF_ARGS adds options to the run, such as --record or --release.
 # After the run, the final stage's and the views' worst setup and hold of each mode and corner are
-# compared with the run's figures. The views are compared only where a report is named.
+# compared with the run's figures, and the project's power table with the run's, instance by
+# instance. The views are compared only where a report is named.
 SIGNOFF_ARGS ?=
 SIGNOFF_REPORT ?= $(BUILD)/signoff/srch/report.json
 all signoff: VIEWS_SIGNOFF_REPORT ?= none
@@ -168,12 +170,14 @@ signoff: synth equivalence $(FLOW_RESULTS) $(FLOW_CHECKS) views
 	$(MAKE) scan_shift SCAN_NETLIST=$(OUT)/final/srch.v
 	$(MAKE) reset_x
 	$(MAKE) sram_model_check
+	$(MAKE) check_sram_pulses
 	$(SIGNOFF) run signoff/srch.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) compare_signoff SIGNOFF_REPORT=$(SIGNOFF_REPORT)
 
 compare_signoff:
 	$(PYTHON) scripts/compare_slack.py --corner ss_100C_1v60 --corner ff_n40C_1v95 \
 	  $(OUT)/final/slack.txt $(SIGNOFF_REPORT)
+	$(MAKE) power POWER_COMPARE=$(dir $(SIGNOFF_REPORT))power/instances.tsv
 	$(MAKE) views VIEWS_SIGNOFF_REPORT=$(SIGNOFF_REPORT)
 
 ifeq ($(wildcard tools/sim.mk),)
