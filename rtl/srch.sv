@@ -73,6 +73,7 @@ module srch #(
   srch_input u_input (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
     .smp_valid     (smp_valid),
@@ -109,6 +110,7 @@ module srch #(
   srch_sample_buffer u_sample_buffer (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word_data     (word_data),
     .write_pointer (write_pointer),
@@ -149,6 +151,7 @@ module srch #(
   srch_code_gen u_code_gen (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .cfg_code         (cfg_code),
     .cfg_code_write   (cfg_code_write),
     .st_code_pending  (st_code_pending),
@@ -187,6 +190,7 @@ module srch #(
   ) u_sequencer (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .word_valid       (word_valid),
     .word_frame       (word_frame),
     .word_misphase    (word_misphase),
@@ -282,6 +286,7 @@ module srch #(
   srch_sttd u_sttd (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .res_valid      (res_valid),
     .res_hyp        (res_hyp),
     .res_i          (res_i),
@@ -312,6 +317,7 @@ module srch #(
   srch_energy u_energy (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .pair_valid        (pair_valid),
     .pair_hyp          (pair_hyp),
     .pair_first        (pair_first),

@@ -2,6 +2,7 @@
 module srch_code_gen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Settings
   input  logic [12:0] cfg_code,
@@ -77,10 +78,25 @@ module srch_code_gen (
   logic [17:0] run_x;
   logic [17:0] run_y;
 
+  logic        state_clk;   // preparation, start and symbol states
+
   // CODE PREPARATION
   // A second x register steps from the initial state to the code's start
   // state, one step per cycle, so the running code is untouched meanwhile.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign code_keep = st_code_pending || cfg_code_write;
+
+  // STATE CLOCK
+  // The preparation, the dwell's start state and the symbol states change
+  // only while a code is prepared, at a dwell start, during the jumps and at
+  // a symbol start.
+  srch_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (code_keep || code_dwell_start || code_load || !code_ready || code_symbol),
+    .scan_enable (scan_en),
+    .gclk        (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       prepare_x       <= X_INIT;
       prepare_count   <= '0;
@@ -101,9 +117,7 @@ module srch_code_gen (
     end
   end
 
-  assign code_keep = st_code_pending || cfg_code_write;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_x <= X_INIT;
     end else if (code_dwell_start && !code_keep) begin
@@ -127,7 +141,7 @@ module srch_code_gen (
 
   assign code_ready = jumps_left == 8'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (code_load) begin
       next_x <= code_x;
       next_y <= Y_INIT;
@@ -146,7 +160,7 @@ module srch_code_gen (
   end
 
   // SYMBOL AND GROUP STATES
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (code_symbol) begin
       symbol_x <= next_x;
       symbol_y <= next_y;

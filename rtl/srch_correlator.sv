@@ -130,16 +130,23 @@ module srch_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_tick) begin
-      res_hyp        <= drain_hyp;
-      res_i          <= lane0_i;
-      res_q          <= lane0_q;
-      res_second     <= drain_second;
-      res_sigma      <= drain_sigma;
-      res_first_pair <= drain_first_pair;
-      res_bank       <= drain_bank;
-    end
+  logic result_clk;
+
+  srch_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (drain_tick),
+    .scan_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_hyp        <= drain_hyp;
+    res_i          <= lane0_i;
+    res_q          <= lane0_q;
+    res_second     <= drain_second;
+    res_sigma      <= drain_sigma;
+    res_first_pair <= drain_first_pair;
+    res_bank       <= drain_bank;
   end
 
   // DELAY LINE

@@ -48,14 +48,21 @@ module srch_detector #(
   logic [1:0][31:0] context_threshold;
   logic [1:0][3:0]  context_ratio;
 
-  always_ff @(posedge clk) begin
-    if (ctx_valid) begin
-      context_code[ctx_bank]      <= ctx_code;
-      context_window[ctx_bank]    <= ctx_window;
-      context_pairs[ctx_bank]     <= ctx_pairs;
-      context_threshold[ctx_bank] <= ctx_threshold;
-      context_ratio[ctx_bank]     <= ctx_ratio;
-    end
+  logic context_clk;
+
+  srch_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (ctx_valid),
+    .scan_enable (scan_en),
+    .gclk        (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    context_code[ctx_bank]      <= ctx_code;
+    context_window[ctx_bank]    <= ctx_window;
+    context_pairs[ctx_bank]     <= ctx_pairs;
+    context_threshold[ctx_bank] <= ctx_threshold;
+    context_ratio[ctx_bank]     <= ctx_ratio;
   end
 
   logic [31:0] threshold;
@@ -65,8 +72,21 @@ module srch_detector #(
   assign ratio     = context_ratio[scan_bank];
 
   // SCAN ADDRESS
+  // The scan registers, the hypothesis stages and the candidate are clocked
+  // from the scan's start until its last word has passed the candidate.
+  logic [3:1] fetch;
+  logic [3:1] fetch_last;
+  logic [8:0] fetch_hyp [3:1];
+  logic       scan_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  srch_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (profile_done || scan_read || fetch != '0),
+    .scan_enable (scan_en),
+    .gclk        (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_read <= 1'b0;
       scan_bank <= 1'b0;
@@ -83,10 +103,6 @@ module srch_detector #(
 
   // Profile words reach the scan three cycles after their address: one
   // cycle to the port registers, one to the macro and one to the capture.
-  logic [3:1] fetch;
-  logic [3:1] fetch_last;
-  logic [8:0] fetch_hyp [3:1];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch      <= '0;
@@ -97,7 +113,7 @@ module srch_detector #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     fetch_hyp[1] <= scan_addr;
     fetch_hyp[2] <= fetch_hyp[1];
     fetch_hyp[3] <= fetch_hyp[2];
@@ -121,7 +137,7 @@ module srch_detector #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     cand_hyp    <= fetch_hyp[3];
     cand_energy <= {1'b0, scan_e1} + {1'b0, scan_e2};
     cand_e1     <= scan_e1;
@@ -201,7 +217,20 @@ module srch_detector #(
   assign evicted_energy = full ? list_energy[15] : 33'd0;
   assign evicted_e1     = full ? list_e1[15] : 32'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The path count, the sums, the ratio product and the status counters are
+  // clocked only when a scan starts, a path is inserted or a scan ends.
+  logic        sums_done;
+  logic        finish;
+  logic        sum_clk;
+
+  srch_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (profile_done || insert || sums_done || finish),
+    .scan_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       paths      <= '0;
       sum_energy <= '0;
@@ -222,8 +251,6 @@ module srch_detector #(
   // DIVERSITY
 
   // 8 * sum(E2) >= RATIO * sum(E1) is tested as 8 * sum(C) >= (8 + RATIO) * sum(E1).
-  logic        sums_done;
-  logic        finish;
   logic [40:0] ratio_e1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -236,7 +263,7 @@ module srch_detector #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (sums_done) begin
       ratio_e1 <= 41'(5'd8 + {1'b0, ratio}) * 41'(sum_e1);
     end
@@ -254,7 +281,7 @@ module srch_detector #(
   assign report_hyp       = list_hyp;
   assign report_e1        = list_e1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       st_drops  <= '0;
       st_dwells <= '0;

@@ -2,6 +2,7 @@
 module srch_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // West pins
   input  logic [5:0]  smp_i,
@@ -74,13 +75,21 @@ module srch_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      if (half_pending && !strobe) begin
-        word_data <= {in_q, in_i, half_data};
-      end else begin
-        half_data <= {in_q, in_i};
-      end
+  // The word registers are clocked only with a sample.
+  logic sample_clk;
+
+  srch_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .scan_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    if (half_pending && !strobe) begin
+      word_data <= {in_q, in_i, half_data};
+    end else begin
+      half_data <= {in_q, in_i};
     end
   end
 

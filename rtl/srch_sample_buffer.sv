@@ -2,6 +2,7 @@
 module srch_sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Writes
   input  logic        word_valid,
@@ -35,17 +36,28 @@ module srch_sample_buffer (
   logic [7:0]  unused_port1_1;
 
   // WRITE POINTER
-  // Free running, so a frame strobe never moves it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Free running, so a frame strobe never moves it. The pointer and the
+  // write port registers are clocked only with a chip word.
+  logic write_clk;
+
+  srch_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .scan_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-    end else if (word_valid) begin
+    end else begin
       write_pointer <= write_pointer + 10'd1;
     end
   end
 
   // WRITE PORT REGISTERS
-  // One set per macro, placed at its own pins.
+  // One set per macro, placed at its own pins. The selects stay on the
+  // free-running clock, so each returns inactive after its write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_select0_n <= 1'b1;
@@ -56,12 +68,12 @@ module srch_sample_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid && !write_pointer[9]) begin
+  always_ff @(posedge write_clk) begin
+    if (!write_pointer[9]) begin
       write_address0 <= write_pointer[8:0];
       write_data0    <= word_data;
     end
-    if (word_valid && write_pointer[9]) begin
+    if (write_pointer[9]) begin
       write_address1 <= write_pointer[8:0];
       write_data1    <= word_data;
     end
@@ -89,29 +101,31 @@ module srch_sample_buffer (
 
   // MACROS
   srch_sram #(.READ_PORT(1'b1)) sbuf0 (
-    .clk    (clk),
-    .csb0   (write_select0_n),
-    .web0   (1'b0),
-    .wmask0 (4'hf),
-    .addr0  (write_address0),
-    .din0   ({8'h00, write_data0}),
-    .dout0  (unused_port0_0),
-    .csb1   (read_select0_n),
-    .addr1  (read_address0),
-    .dout1  ({unused_port1_0, dout0})
+    .clk         (clk),
+    .scan_enable (scan_en),
+    .csb0        (write_select0_n),
+    .web0        (1'b0),
+    .wmask0      (4'hf),
+    .addr0       (write_address0),
+    .din0        ({8'h00, write_data0}),
+    .dout0       (unused_port0_0),
+    .csb1        (read_select0_n),
+    .addr1       (read_address0),
+    .dout1       ({unused_port1_0, dout0})
   );
 
   srch_sram #(.READ_PORT(1'b1)) sbuf1 (
-    .clk    (clk),
-    .csb0   (write_select1_n),
-    .web0   (1'b0),
-    .wmask0 (4'hf),
-    .addr0  (write_address1),
-    .din0   ({8'h00, write_data1}),
-    .dout0  (unused_port0_1),
-    .csb1   (read_select1_n),
-    .addr1  (read_address1),
-    .dout1  ({unused_port1_1, dout1})
+    .clk         (clk),
+    .scan_enable (scan_en),
+    .csb0        (write_select1_n),
+    .web0        (1'b0),
+    .wmask0      (4'hf),
+    .addr0       (write_address1),
+    .din0        ({8'h00, write_data1}),
+    .dout0       (unused_port0_1),
+    .csb1        (read_select1_n),
+    .addr1       (read_address1),
+    .dout1       ({unused_port1_1, dout1})
   );
 
   // READ DATA

@@ -4,6 +4,7 @@ module srch_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Chip words
   input  logic        word_valid,
@@ -80,7 +81,21 @@ module srch_sequencer #(
   assign in_line       = st_aligned && frame_last && !word_misphase;
   assign restart_dwell = strobe && !in_line;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // DWELL CLOCK
+  // The frame count, the dwell-start arithmetic, the next symbol, the dwell
+  // settings and the status registers hold between chip words, symbol starts
+  // and dwell starts, so they share one gated clock.
+  logic dwell_clk;
+  logic dwell_enable;
+
+  srch_clock_gate u_dwell_gate (
+    .clk         (clk),
+    .enable      (dwell_enable),
+    .scan_enable (scan_en),
+    .gclk        (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
       frame_last  <= 1'b0;
@@ -95,7 +110,7 @@ module srch_sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
     if (!rst_n) begin
       st_aligned  <= 1'b0;
       st_realigns <= '0;
@@ -178,7 +193,7 @@ module srch_sequencer #(
 
   // Stage 1 takes the distance to the first symbol, stages 2 to 5 derive its
   // frame position and index, and stage 6 moves the next symbol there.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dwell_clk) begin
     if (calc_stage == 3'd1) begin
       window_mod <= (ctx_window >= 16'd38400) ? ctx_window - 16'd38400 : ctx_window;
       delta      <= ctx_window[8:0] - next_position[8:0];
@@ -225,25 +240,30 @@ module srch_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      next_wait <= '0;
+    end else if (restart_dwell) begin
+      next_wait <= LEAD;
+    end else begin
+      next_wait <= next_wait + wait_step;
+    end
+  end
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
+    if (!rst_n) begin
       next_address  <= '0;
       next_position <= '0;
       next_symbol   <= '0;
-      next_wait     <= '0;
     end else if (restart_dwell) begin
       next_address  <= write_pointer;
       next_position <= '0;
-      next_wait     <= LEAD;
-    end else begin
-      next_wait <= next_wait + wait_step;
-      if (apply) begin
-        next_address  <= next_address + {1'b0, delta};
-        next_position <= position_new;
-        next_symbol   <= symbol_new;
-      end else if (advance) begin
-        next_address  <= next_address + 10'd256;
-        next_position <= (next_position >= 16'd38144) ? next_position - 16'd38144 : next_position + 16'd256;
-        next_symbol   <= (next_symbol == 8'd149) ? 8'd0 : next_symbol + 8'd1;
-      end
+    end else if (apply) begin
+      next_address  <= next_address + {1'b0, delta};
+      next_position <= position_new;
+      next_symbol   <= symbol_new;
+    end else if (advance) begin
+      next_address  <= next_address + 10'd256;
+      next_position <= (next_position >= 16'd38144) ? next_position - 16'd38144 : next_position + 16'd256;
+      next_symbol   <= (next_symbol == 8'd149) ? 8'd0 : next_symbol + 8'd1;
     end
   end
 
@@ -254,27 +274,29 @@ module srch_sequencer #(
   // sends no dwell end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dwell_bank    <= 1'b0;
+      dwell_bank <= 1'b0;
+      ctx_valid  <= 1'b0;
+    end else begin
+      ctx_valid <= dwell_trigger && !restart_dwell;
+      if (dwell_trigger && !dwell_by_strobe) begin
+        dwell_bank <= !dwell_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ctx_code      <= '0;
       ctx_window    <= '0;
       ctx_pairs     <= 8'd1;
       ctx_threshold <= '0;
       ctx_ratio     <= 4'd2;
-      ctx_valid     <= 1'b0;
-    end else begin
-      ctx_valid <= dwell_trigger && !restart_dwell;
-      if (dwell_trigger) begin
-        if (!dwell_by_strobe) begin
-          dwell_bank <= !dwell_bank;
-        end
-        if (!code_keep) begin
-          ctx_code      <= code_prepared;
-          ctx_window    <= cfg_window;
-          ctx_pairs     <= (cfg_dwell == 8'd0) ? 8'd1 : cfg_dwell;
-          ctx_threshold <= cfg_threshold;
-          ctx_ratio     <= cfg_ratio;
-        end
-      end
+    end else if (dwell_trigger && !code_keep) begin
+      ctx_code      <= code_prepared;
+      ctx_window    <= cfg_window;
+      ctx_pairs     <= (cfg_dwell == 8'd0) ? 8'd1 : cfg_dwell;
+      ctx_threshold <= cfg_threshold;
+      ctx_ratio     <= cfg_ratio;
     end
   end
 
@@ -409,17 +431,24 @@ module srch_sequencer #(
   end
 
   // SYMBOL CYCLES
+  assign dwell_enable = word_valid || dwell_trigger || calc_stage != 3'd0 || advance
+                        || (rd_valid && lane_last && read_group == 4'd15);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_count     <= '0;
-      st_symbol_cycles <= '0;
+      symbol_count <= '0;
     end else if (start) begin
       symbol_count <= 13'd1;
     end else if (rd_valid) begin
       symbol_count <= symbol_count + 13'd1;
-      if (lane_last && read_group == 4'd15) begin
-        st_symbol_cycles <= {3'd0, symbol_count};
-      end
+    end
+  end
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_symbol_cycles <= '0;
+    end else if (rd_valid && lane_last && read_group == 4'd15) begin
+      st_symbol_cycles <= {3'd0, symbol_count};
     end
   end
 

@@ -3,6 +3,7 @@ module srch_sram #(
   parameter bit READ_PORT = 1'b1   // port 1 in use
 ) (
   input  logic        clk,
+  input  logic        scan_enable,
   input  logic        csb0,
   input  logic        web0,
   input  logic [3:0]  wmask0,
@@ -14,14 +15,33 @@ module srch_sram #(
   output logic [31:0] dout1
 );
 
+  logic       clk0;
   logic       clk1;
   logic       csb1_pin;
   logic [8:0] addr1_pin;
 
+  // PORT CLOCKS
+  // The macro draws its clock energy on every edge, selected or not, so each
+  // port is clocked only in the cycles of its accesses. The selects are
+  // registered on the free-running clock, so they are stable through the
+  // low phase in which the gate takes its enable.
+  srch_clock_gate u_port0_gate (
+    .clk         (clk),
+    .enable      (!csb0),
+    .scan_enable (scan_enable),
+    .gclk        (clk0)
+  );
+
   // A macro that only uses port 0 gets no clock on port 1, so the tree does
   // not reach its far edge.
   if (READ_PORT) begin : g_read_port
-    assign clk1      = clk;
+    srch_clock_gate u_port1_gate (
+      .clk         (clk),
+      .enable      (!csb1),
+      .scan_enable (scan_enable),
+      .gclk        (clk1)
+    );
+
     assign csb1_pin  = csb1;
     assign addr1_pin = addr1;
   end else begin : g_tie_port
@@ -31,7 +51,7 @@ module srch_sram #(
   end
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (clk0),
     .csb0   (csb0),
     .web0   (web0),
     .wmask0 (wmask0),

@@ -2,6 +2,7 @@
 module srch_sttd (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               res_valid,
   input  logic [8:0]         res_hyp,
@@ -45,8 +46,20 @@ module srch_sttd (
   logic sigma;
   logic first_pair;
   logic bank;
+  logic read_done;
+  logic separate;
+  logic result_clk;
 
-  always_ff @(posedge clk) begin
+  // The port, capture and pair registers are clocked only in the cycles in
+  // which a result, its read word or its separation arrives.
+  srch_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (res_valid || read_done || separate),
+    .scan_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (res_valid) begin
       prev_web   <= res_second;
       prev_addr  <= res_hyp;
@@ -60,16 +73,17 @@ module srch_sttd (
   srch_sram #(
     .READ_PORT (1'b0)
   ) prev (
-    .clk    (clk),
-    .csb0   (prev_csb),
-    .web0   (prev_web),
-    .wmask0 (4'hf),
-    .addr0  (prev_addr),
-    .din0   (prev_din),
-    .dout0  (prev_dout),
-    .csb1   (1'b1),
-    .addr1  (9'd0),
-    .dout1  (unused_dout1)
+    .clk         (clk),
+    .scan_enable (scan_en),
+    .csb0        (prev_csb),
+    .web0        (prev_web),
+    .wmask0      (4'hf),
+    .addr0       (prev_addr),
+    .din0        (prev_din),
+    .dout0       (prev_dout),
+    .csb1        (1'b1),
+    .addr1       (9'd0),
+    .dout1       (unused_dout1)
   );
 
   // READ CAPTURE
@@ -77,12 +91,6 @@ module srch_sttd (
   // The macro takes the address one edge after the port registers, and the
   // word is captured at the edge after that.
   logic [31:0] first_symbol;
-  logic        read_done;
-  logic        separate;
-
-  always_ff @(posedge clk) begin
-    first_symbol <= prev_dout;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,6 +99,14 @@ module srch_sttd (
     end else begin
       read_done <= read_issued;
       separate  <= read_done;
+    end
+  end
+
+  // Only the separation in the next cycle uses the word, so the register
+  // loads after reads and ignores the macro output after writes.
+  always_ff @(posedge result_clk) begin
+    if (read_done) begin
+      first_symbol <= prev_dout;
     end
   end
 
@@ -125,7 +141,7 @@ module srch_sttd (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (separate) begin
       pair_hyp   <= prev_addr;
       pair_first <= first_pair;
