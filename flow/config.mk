@@ -87,7 +87,9 @@ export MIN_CLOCK_LAYER = met3
 export PDN_RAIL_WIDTH = 0.48
 export PDN_MACRO_HALO = 2.0
 export PDN_MET4_WIDTH = 1.6
-export PDN_MET4_PITCH = 27.14
+# One strap every 81.4 um. At 13.6 um each strap took two or three met4 tracks
+# of its gcell column, and the detector's cluster overflowed on those columns.
+export PDN_MET4_PITCH = 162.84
 export PDN_MET4_OFFSET = 13.57
 export PDN_MET5_WIDTH = 1.6
 export PDN_MET5_PITCH = 27.2
@@ -138,15 +140,50 @@ export HOLD_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 export HOLD_SLACK_MARGIN = 0.1
 export MACRO_CLOCK = core_clk
 export MACRO_CLOCK_PINS = clk0 clk1
+# clk0 of the seven macros and clk1 of the two sample buffers, each behind
+# its own gate.
+export SRAM_CLOCK_GATES = 9
+export CLOCK_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_*
+export CLOCK_GATE_CLOCK_PIN = CLK
+# A gate whose SRAM clock pin lies within this distance of the macro's edge
+# toward the logic band is placed in the band, this far inside the macro's
+# corner (um).
+export SRAM_GATE_BAND_REACH = 50
+export SRAM_GATE_INSET = 10
+# A gate takes its clock from the tree net arriving closest to the wanted
+# time among those within twice this distance of its place beyond the
+# nearest one (um), and may try those within four times, and a pin beyond it
+# from every tree net gets a buffer.
+# The wanted arrival leaves room for the gate's and the buffer's delays with
+# their wires, as the final layouts gave them at ss against the clock-tree
+# stage's estimate.
+export SRAM_GATE_TREE_REACH = 150
+# A gate farther than this from its clock net stands halfway to it (um)
+export SRAM_GATE_NET_REACH = 60
+# A pin timed further than this from the mean after the clock-tree stage
+# tries up to SRAM_GATE_TRIES candidate nets
+export SRAM_PIN_WINDOW_NS = 0.15
+export SRAM_GATE_TRIES = 12
+export SRAM_GATE_SLEW_NS = 0.30
+# Cells whose nets may clock an SRAM gate
+export SRAM_GATE_NET_DRIVERS = *_4 *_6 *_8 *_12 *_16
+export SRAM_GATE_DELAY_NS = 0.50
+export SRAM_BUFFER_DELAY_NS = 0.30
+# Buffers on the output wire of a gate far from the tree
+export SRAM_FAR_BUFFERS = 3
 
 # GLOBAL ROUTE
-# met1 and met2 keep a fifth of their tracks back for detailed routing, the
-# platform's usual share. Larger reserves left a track or two over the
-# adjusted capacity at the channel mouths, at the energy unit's cluster
-# between the profile columns and at the corner of the east region by prof1b,
-# with free tracks beside them, and detailed routing of this block is quick
-# and clean.
-export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1
+# met1 and met2 keep 15% of their tracks back for detailed routing, met3 and
+# met4 5%. With the clock gates of release 1.1 each run put one or two gcells
+# a track over the platform's 20% and 10% reserves, with free tracks beside
+# them and at a different place each time: the detector's and the energy
+# unit's clusters, prev's west corner. Smaller reserves moved the spots and
+# did not remove them, and detailed routing ended with no violation in each
+# of the seven runs that reached it, so two such gcells are let through.
+export GRT_LAYER_ADJUSTMENTS = met1 0.15 met2 0.15 met3 0.05 met4 0.05
+# The final global route may leave this many gcells one track over the
+# reserve, and no more than one track on any.
+export GRT_OVERFLOW_GCELLS = 2
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30
 

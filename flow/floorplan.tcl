@@ -213,6 +213,27 @@ foreach roles [list $north_roles $south_roles] side {north south} {
   soft_blockage $block $dbu $x [expr {$y - $corner}] [expr {$x + $corner}] [expr {$y + $corner}]
 }
 
+# The band-side west corner of the second north macro (prev) takes the
+# vertical wires to its port-0 pins and those climbing to the register pins,
+# and overflowed by one track once its clock gate and the STTD's gated
+# registers stood there. It is kept clear in the same way.
+set second $role_inst([lindex $north_roles 1])
+set x [macro_edge $second xMin]
+set y [macro_edge $second yMin]
+soft_blockage $block $dbu [expr {$x - $corner}] [expr {$y - $corner}] [expr {$x + $corner}] $y
+
+# The strip between the north row and the die edge carries the wires from
+# the register pins east and west. Cells that gpl spreads into it, with the
+# repair buffers on their long nets, overflowed its top gcells at the mouth of
+# the channel between prev and prof2a, so the strip is kept clear above every
+# north macro and channel but the register pins' own.
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+foreach span [list [lrange $north_roles 0 0] [lrange $north_roles 1 end]] {
+  set left $role_inst([lindex $span 0])
+  set right $role_inst([lindex $span end])
+  soft_blockage $block $dbu [macro_edge $left xMin] [macro_edge $left yMax] [macro_edge $right xMax] $die_top
+}
+
 # HALOS AND TAPS
 # The halo is a hard placement blockage as well as a gap in the rows, so
 # that global placement leaves no cell on a macro edge for the legalizer to

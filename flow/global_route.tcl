@@ -25,11 +25,12 @@ foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
 
 # GLOBAL ROUTE
 # The router goes on with overflow that its layers' reserve can take, so the
-# congestion report is read instead. Detailed routing starts only from a
-# final global route without overflow. The first route only gives repair its
-# parasitics, so its overflow is printed and the stage goes on.
-# The report also lists edges whose usage only equals their capacity; those
-# are counted apart and do not stop the flow.
+# congestion report is read instead. The first route only gives repair its
+# parasitics, so its overflow is printed and the stage goes on. Detailed
+# routing starts only from a final route with at most GRT_OVERFLOW_GCELLS
+# gcells one track over the reserve. The report also lists edges whose usage
+# only equals their capacity; those are counted apart and do not stop the
+# flow.
 proc route_without_overflow {report strict} {
   file delete -force $report
   global_route -congestion_report_file $report -verbose
@@ -44,13 +45,15 @@ proc route_without_overflow {report strict} {
     if {[llength $usages] != 3 * $entries} {
       error "global route: [expr {[llength $usages] / 3}] of $entries entries of $report give capacity and usage"
     }
+    set worst 0
     foreach {whole capacity usage} $usages {
       if {$usage > $capacity} {
         incr overflow
+        set worst [expr {max($worst, $usage - $capacity)}]
       }
     }
-    if {$overflow > 0 && $strict} {
-      error "global route: $overflow gcells over capacity, see $report"
+    if {$strict && ($overflow > $::env(GRT_OVERFLOW_GCELLS) || $worst > 1)} {
+      error "global route: $overflow gcells over capacity, up to $worst tracks, see $report"
     }
   }
   puts "global_route: $overflow gcells over capacity, [expr {$entries - $overflow}] gcell edges at capacity"

@@ -64,6 +64,41 @@ foreach inst [$block getInsts] {
     }
     incr macro_pins
     judge "SRAM clock pin" [get_full_name $pin] $clock [pin_latency $pin]
+    # The gate may stand behind a buffer that the clock-tree stage added.
+    set driver [[$iterm getNet] getFirstOutput]
+    for {set depth 0} {$depth < 4 && $driver ne "NULL"} {incr depth} {
+      set cell [$driver getInst]
+      if {[string match $::env(CLOCK_GATE_CELLS) [[$cell getMaster] getName]]} {
+        break
+      }
+      set input "NULL"
+      foreach cell_iterm [$cell getITerms] {
+        if {[$cell_iterm isInputSignal] && [$cell_iterm getSigType] ni {POWER GROUND}} {
+          set input [$cell_iterm getNet]
+        }
+      }
+      set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+    }
+    if {$driver eq "NULL"} {
+      puts "$session: FAIL SRAM clock pin [get_full_name $pin] has no driver"
+      incr failures
+      continue
+    }
+    set gate [$driver getInst]
+    set gate_pin [get_pins "[$gate getName]/$::env(CLOCK_GATE_CLOCK_PIN)"]
+    if {![string match $::env(CLOCK_GATE_CELLS) [[$gate getMaster] getName]] || $gate_pin eq ""} {
+      puts "$session: FAIL SRAM clock pin [get_full_name $pin] is driven by [$gate getName], not by a clock gate"
+      incr failures
+      continue
+    }
+    set gate_arrival [pin_latency $gate_pin]
+    set pin_arrival [pin_latency $pin]
+    if {$gate_arrival eq "" || $pin_arrival eq ""} {
+      continue
+    }
+    puts [format "%s: SRAM clock pin %s %+.3f ns from the mean, gate %s clock pin %+.3f ns" $session \
+      [get_full_name $pin] [expr {$pin_arrival - $mean($clock)}] [$gate getName] \
+      [expr {$gate_arrival - $mean($clock)}]]
   }
 }
 if {$macro_pins == 0} {

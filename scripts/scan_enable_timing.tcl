@@ -101,6 +101,7 @@ set tree_nets {}
 set enable_pins {}
 set other_loads {}
 set tree_cells 0
+set diodes 0
 array set tree_masters {}
 set widest_fanout 0
 set widest_net ""
@@ -128,6 +129,10 @@ while {[llength $queue]} {
             lappend next [list [$output getNet] [expr {$level + 1}] [expr {$inversions + $step}]]
           }
         }
+      } elseif {$master eq $::env(ANTENNA_DIODE)} {
+        # Antenna repair may hang a diode on the tree; it loads the net and
+        # is timed with it, but it is no scan enable.
+        incr diodes
       } elseif {[[$iterm getMTerm] getName] eq $enable_pin} {
         lappend enable_pins [list "[plain [$inst getName]]/$enable_pin" $master $level $inversions]
         set deepest [expr {max($deepest, $level)}]
@@ -342,7 +347,7 @@ say "scan-enable pins: [llength $enable_pins]"
 foreach master [lsort [array names by_master]] {
   say "  $master $by_master($master)"
 }
-say "tree: $tree_cells buffers and inverters in [llength $tree_nets] nets, up to $deepest in series, widest fanout $widest_fanout ($widest_net)"
+say "tree: $tree_cells buffers and inverters and $diodes antenna diodes in [llength $tree_nets] nets, up to $deepest in series, widest fanout $widest_fanout ($widest_net)"
 foreach master [lsort [array names tree_masters]] {
   say "  $master $tree_masters($master)"
 }
