@@ -132,3 +132,47 @@ named by its ``+test`` value.
      - The ratio is summed over the reported paths only, with a programmable
        limit in eighths (default 0.25), and the indicator is 0 with no path.
      - run ``sttd``
+
+Release 1.1 findings
+--------------------
+
+The power recovery of release 1.1 was reviewed by reading its plan against
+the requirements and the released design (P1 to P3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Sign-off adds a fixed 35 mW for the SRAMs, so 68 mW leaves 33 mW of
+       the timer's 51.5 mW. SRAM gating alone removes about 16.5 mW, and
+       most other registers already sat behind gates.
+     - high
+     - A budget by unit, group and register bank from the 1.0.1 layout
+       before the gates were chosen, and the same table of the final layout.
+     - ``make power``, run record "Power on the workload"
+   * - P2
+     - A chip-select register in a bank gated by its load condition stays
+       active until its next load, and the gated SRAM clock then runs every
+       cycle, which the testbench cannot see.
+     - high
+     - Every select register stays on the free-running clock. Each SRAM clock
+       pin must pulse once per request of its port, counted in an RTL run of
+       the workload.
+     - ``make check_sram_pulses`` (part of ``make signoff``), seen failing
+       on a netlist copy with sbuf0's write select held
+   * - P3
+     - The clock-tree stage held SRAM clock pins off the tree by their net
+       ``core_clk``. Behind a gate it finds none, and the macro pin arrives a
+       gate delay late.
+     - medium
+     - The stage holds the nine SRAM gates off the tree, stops unless it
+       finds nine, and clocks each from a register leaf's parent net near its
+       pin.
+     - clock-arrival check on the final layout at ss, ff and tt, with each
+       SRAM pin and its gate listed

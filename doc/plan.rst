@@ -68,6 +68,59 @@ clock           port      ``func``    ``shift``   reaches
   tt_025C_1v80. Derates are 5% on cells and nets and 10% on the SRAMs, whose
   Liberty is typical only, so SRAM figures are estimates.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every register bank that holds for most cycles and every used SRAM clock pin
+sits behind an ``sdlclkp`` gate of ``srch_clock_gate``. Each gate passes the
+clock while ``scan_en`` is high, so shift and capture are unchanged.
+
+- The SRAM charges its clock energy on every edge of a clock pin, selected or
+  not. Each used pin (``clk0`` of all seven macros, ``clk1`` of ``sbuf0`` and
+  ``sbuf1``) has its own gate in ``srch_sram``, enabled by the inverted chip
+  select of its port. The selects are registered on the free-running clock,
+  so a select is active only in the cycles of its accesses and the macro sees
+  one pulse per access. The macro holds its output until its next edge, so
+  read data is still captured at the edge after the access.
+- The registers that drive the enables are on the free-running clock or in a
+  bank whose gate is open in the cycle that loads them.
+- The clock-tree stage holds the nine SRAM gates off the tree, then places
+  each at its macro's clock pin (in the band below or above the macro's
+  corner where the pin lies within 50 um of that edge) and clocks it from the
+  parent net of a register leaf cell nearby.
+
+The gated banks, with the flops behind each gate in the final netlist:
+
+==========================================  =======  ==================================================
+gate                                          flops  enable
+==========================================  =======  ==================================================
+``u_input.u_sample_gate``                        36  ``in_valid``
+``u_sample_buffer.u_write_gate``                 76  ``word_valid``
+``u_code_gen.u_state_gate``                     135  a code is prepared, a dwell starts, jumps run or a
+                                                     symbol starts
+``u_sequencer.u_dwell_gate``                    241  a chip word, a dwell start or its arithmetic, a
+                                                     symbol start or the last group of a symbol
+``u_correlator.g_copy[0..7].u_lane_gate``   8 x 320  lanes busy (unchanged)
+``u_correlator.u_line_gate``                    384  delay line shifting (unchanged)
+``u_correlator.u_result_gate``                   45  ``drain_tick``
+``u_sttd.u_result_gate``                        156  a result, its read word or its separation
+``u_energy.u_pipeline_gate``                    182  ``pair_valid`` and six cycles after it
+``u_energy.u_port_gate``                        168  any profile macro selected
+``u_energy.u_word_gate``                        128  any profile macro accessed at the last edge
+``u_detector.u_context_gate``                   146  ``ctx_valid``
+``u_detector.u_scan_gate``                      112  scan start, scan reads and their three stages
+``u_detector.g_entry[0..15].u_gate``        16 x 74  an insert reaches the entry (unchanged)
+``u_detector.u_sum_gate``                       151  scan start, insert, sums done, scan end
+``u_report.u_copy_gate``                      1,219  report copy (unchanged)
+==========================================  =======  ==================================================
+
+Of the 7,588 flops, 585 on ``core_clk`` and the 80 on ``reg_clk`` stay on
+the free-running clocks. The forward path's relay and output registers stay
+there too, because each of its three stages needs a gate of its own, some
+1,300 um from the next, for about 0.1 mW. Banks of one unit that load on
+related conditions share a gate, with the conditions kept inside, because
+every gated clock costs the testbench's simulator a trigger of its own.
+
 Timing budgets
 --------------
 
@@ -130,6 +183,13 @@ straps cross each SRAM's met4 ``vccd1`` and ``vssd1`` stripes, which join
 ``VPWR`` and ``VGND``. The block's supply pins are its met5 straps. Static drop
 is held to 3% of 1.8 V (54 mV) with 5 mW assumed per SRAM.
 
+The met4 straps stand 81.4 um apart (``VPWR`` and ``VGND`` alternating,
+162.84 um pitch each). At 13.6 um, as up to 1.0.1, each strap took two or
+three of the seven met4 tracks of its gcell column, and global routing
+overflowed by a track on those columns in the detector's cluster once its
+banks were gated. The drop stays far below the limit (sign-off figures in the
+run record).
+
 RTL freeze
 ----------
 
@@ -171,6 +231,10 @@ failing test. One was made:
   registers as different. Function, gate count, enables and copies are
   unchanged (run record: Lane registers in the rtl check). Synthesis of this
   revision gives 22,787 cells.
+- Release 1.1 gates the SRAM clock pins and the holding register banks
+  (Clock gating above) to bring the workload's power under 68 mW, as the
+  power budget of the 1.0.1 layout required (run record: Power on the
+  workload). The function at the ports is unchanged cycle by cycle.
 
 Units
 -----

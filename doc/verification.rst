@@ -172,13 +172,17 @@ Both are the sign-off command's checks. CI runs them on every landing, with
 ==================================  =================  =========
 figure                              result             bar
 ==================================  =================  =========
-lines                               814 of 814, 100%   90%
-branches                            337 of 339, 99.4%  90%
-mutants over all modules            27 of 30           26
-mutants in control logic            17 of 20           14
+lines                               832 of 832, 100%   90%
+branches                            350 of 352, 99.4%  90%
+mutants over all modules            28 of 30           26
+mutants in control logic            16 of 20           14
 ==================================  =================  =========
 
 The figures are from ``signoff run signoff/srch.toml --only
+bench,coverage,mutants -j 4`` with the clock-gated RTL of release 1.1
+(revision ``2930884``), which moved the draw of mutants. The figures of
+release 1.0.1 (814 of 814 lines, 337 of 339 branches, 27 of 30 and 17 of 20
+mutants) came from ``signoff run signoff/srch.toml --only
 design,bench,coverage,mutants,macros,gatesim -j 4`` on the bench, ``frames``
 case and SRAM model described under Run time, with the RTL of ``34adeb8``. That
 run took 10 min 44 s. Its checks ran side by side, the mutants for 10 min 41 s,
@@ -194,7 +198,9 @@ arithmetic. Two branches are not reached:
 - the word arm of the wait step in the cycle after a symbol start, which can
   never be taken for the reason given for mutant 2 below.
 
-The surviving mutants, and why no test within the specification catches them:
+The surviving mutants of release 1.1, and why no test within the
+specification catches them (numbers of the 1.1 draw, with those of the 1.0.1
+draw where the mutant is the same):
 
 - 2 (``delta_less[8]`` in the sequencer): ``delta_less`` is used instead of
   ``delta`` only when a chip word arrives in the cycle in which the dwell-start
@@ -208,8 +214,23 @@ The surviving mutants, and why no test within the specification catches them:
   data at the other edge and writes them half a cycle later. Every word is read
   thousands of cycles after its write, so only a timed simulation could show
   the change.
-- 22 and 108 (the pair sign *s* stuck): *s* only decides the sign of the
-  antenna-2 estimate a2, which E2 squares, so no port or register shows it.
+- 21 and 108 (the pair sign *s* stuck at the drain or at the STTD's
+  register, 22 and 108 before): *s* only decides the sign of the antenna-2
+  estimate a2, which E2 squares, so no port or register shows it.
+- 28 (bit 5 of the drain count's decrement inverted): the count then runs
+  32, 63, 30, 61, 28 and so on down to 2, 33 and 0, so it still reaches zero
+  after exactly 32 results and only its zero test is used. The mutant is
+  equivalent at ``LANES`` = 32, and the sign-off command's proof did not
+  settle it.
+- 106 (the dwell trigger stuck true in the load condition of the sequencer's
+  dwell settings): the settings then follow the register file whenever no
+  code is pending, instead of only at a dwell start. Every unit reads them
+  only in the cycle after the trigger, so only ``STATUS`` could show it, where
+  the active code would change as soon as a new code is prepared rather than
+  at the next dwell start. As the mutant survives, no run of the testbench
+  reads ``STATUS`` in that window. A read of ``STATUS`` between the end of a
+  code's preparation and the next dwell start would catch it; the testbench
+  is locked for release 1.1, so this stays open.
 - 107 (``sbuf0`` write select inverted): the write port is then selected in
   every cycle except the one after a word, so each word lands one cycle late
   and is written again with the same address and data until the next word.
