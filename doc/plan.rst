@@ -84,10 +84,13 @@ clock while ``scan_en`` is high, so shift and capture are unchanged.
   read data is still captured at the edge after the access.
 - The registers that drive the enables are on the free-running clock or in a
   bank whose gate is open in the cycle that loads them.
-- The clock-tree stage holds the nine SRAM gates off the tree, then places
-  each at its macro's clock pin (in the band below or above the macro's
-  corner where the pin lies within 50 um of that edge) and clocks it from the
-  parent net of a register leaf cell nearby.
+- The clock-tree stage holds the nine SRAM gates off the tree while it is
+  built. It then places each near its macro's clock pin (in the band below
+  or above the macro's corner where the pin lies within 50 um of that edge)
+  and clocks it from the tree net nearby that arrives one gate delay before
+  the registers' mean. Each pin is then timed, and one more than 0.15 ns from
+  the mean tries other nets. A pin more than 150 um from the tree gets three
+  buffers on its gate's output wire.
 
 The gated banks, with the flops behind each gate in the final netlist:
 

@@ -210,8 +210,9 @@ export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc
 # With FLOW_ECO = 1 the routed and filled database passes through the
 # engineering change before the final stage. ECO_SPEF_DIR names a sign-off
 # run's parasitics folder to repair against, or is empty for the flow's own
-# extraction.
-export FLOW_ECO = 0
+# extraction. Release 1.1 needs it: after routing, prev's addr0[3] had a slew
+# of 0.441 ns at ss against the 0.4 ns limit, and the change buffers that net.
+export FLOW_ECO = 1
 export ECO_SPEF_DIR =
 export ECO_SPEF_SLOW = ss_100C_1v60.spef
 export ECO_SPEF_FAST = ff_n40C_1v95.spef
