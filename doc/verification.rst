@@ -163,6 +163,32 @@ signoff/srch.toml --only bench -j 4``) was 35.8 s before the change, while six
 layout jobs ran (load average 5), and 24.6 s after it (load average 2), with
 ``frames`` at 21.8 s and 15.1 s.
 
+Release 1.1 gates clocks, and every gated clock is a trigger of its own in
+the simulator, which evaluates all triggers in each of its many scheduling
+rounds per cycle. The SRAM gates cost the most, because the locked SRAM
+model's processes then wait on nine clocks of their own instead of
+``core_clk``. ``make bench`` on this machine, whose load varied by up to a
+fifth between these runs:
+
+============================================  ===========  =========
+RTL                                           ``frames``   total
+============================================  ===========  =========
+1.0.1 (revision ``42cc5e4``)                  13.7 s       24.3 s
+1.0.1 with the nine SRAM gates only           18.2 s       30.2 s
+1.1, one gate per bank (60 new gates)         26.9 s       44.8 s
+1.1 as released (21 new gates)                17.1 s       30.6 s
+============================================  ===========  =========
+
+A profile of ``frames`` showed the trigger evaluation at 13% of the time
+with the SRAM gates against 10% without, and the simulator's trigger
+scheduler twice as busy. We therefore gathered the banks of each unit that
+load on related conditions under one gate each. A shared gate for the
+detector's sixteen list entries would have saved another 4.5 s, but it made
+the detector 17% larger in area, and its cluster then overflowed in global
+routing, so the entries keep their own gates. The sign-off command's figure
+of the record run is given under Release 1.1 in the README; it lies above
+the 30 s that the release aimed at.
+
 Coverage and mutants
 --------------------
 
