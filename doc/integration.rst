@@ -8,11 +8,12 @@ signals on met1 to met4 and takes its supply on met5 straps. It runs at
 is given in the interface specification. These notes give what the chip
 needs to place, feed, clock, constrain and test it.
 
-Every figure below comes from the views that ``make views`` wrote from the
-final database of revision ``c816f69``, the layout that was signed off in
-1.0 and rebuilt unchanged in 1.0.1, and from our read-back of them in the
-same run, unless it names another run. The run record "Hand-off views" gives
-that run.
+Every figure below comes from the record sign-off run of release 1.1
+(revision ``7390e1f``) unless it names another run. That run built the block
+from a clean clone, wrote the views with ``make views`` from its final
+database and read them back. Release 1.1 gates the SRAM clocks and more
+register banks, so the clock tree, the pin positions and most timing figures
+differ from those of 1.0.1.
 
 Outline and pins
 ----------------
@@ -27,50 +28,52 @@ edges are met2 rectangles 0.49 um deep and 0.14 um wide. Positions are the
 centre of the pin along its edge, y on the west and east edges and x on the
 north and south edges.
 
-=====  =====  ====================  ===  ===================
+=====  =====  ====================  ===  ====================
 edge   layer  pins                  dir  position (um)
-=====  =====  ====================  ===  ===================
-west   met3   ``smp_valid``         in   631.38
-west   met3   ``smp_frame``         in   632.74
-west   met3   ``smp_q[5:0]``        in   635.46 to 650.42
-west   met3   ``smp_i[5:0]``        in   638.18 to 647.70
-east   met3   ``fwd_valid``         out  627.30
-east   met3   ``fwd_frame``         out  628.66
-east   met3   ``fwd_q[5:0]``        out  636.82 to 651.78
-east   met3   ``fwd_i[5:0]``        out  639.54 to 649.06
-east   met3   ``rpt_data[31:0]``    out  677.62 to 723.86
-east   met3   ``rpt_valid``         out  718.42
-east   met3   ``rpt_ready``         in   719.78
-north  met2   ``reg_wdata[31:0]``   in   1,319.51 to 1,358.15
-north  met2   ``reg_addr[7:0]``     in   1,325.95 to 1,375.63
-north  met2   ``reg_clk``           in   1,335.15
-north  met2   ``reg_we``            in   1,343.43
-north  met2   ``reg_rdata[31:0]``   out  1,351.71 to 1,388.51
-north  met2   ``reg_rst_n``         in   1,359.07
-north  met2   ``reg_req``           in   1,359.99
-north  met2   ``reg_ack``           out  1,389.43
-south  met2   ``core_rst_n``        in   1,365.51
-south  met2   ``test_mode``         in   1,369.19
-south  met2   ``scan_en``           in   1,797.91
+=====  =====  ====================  ===  ====================
+west   met3   ``smp_q[5:0]``        in   752.42 to 768.74
+west   met3   ``smp_i[5:0]``        in   753.78 to 766.02
+west   met3   ``smp_frame``         in   764.66
+west   met3   ``smp_valid``         in   770.10
+east   met3   ``rpt_data[31:0]``    out  650.42 to 699.38
+east   met3   ``rpt_ready``         in   707.54
+east   met3   ``rpt_valid``         out  708.90
+east   met3   ``fwd_i[5:0]``        out  752.42 to 768.74
+east   met3   ``fwd_q[5:0]``        out  755.14 to 767.38
+east   met3   ``fwd_frame``         out  766.02
+east   met3   ``fwd_valid``         out  770.10
+north  met2   ``reg_wdata[31:0]``   in   1,319.51 to 1,382.99
+north  met2   ``reg_addr[7:0]``     in   1,321.35 to 1,367.35
+north  met2   ``reg_clk``           in   1,328.71
+north  met2   ``reg_rst_n``         in   1,329.63
+north  met2   ``reg_req``           in   1,332.39
+north  met2   ``reg_ack``           out  1,334.23
+north  met2   ``reg_we``            in   1,340.67
+north  met2   ``reg_rdata[31:0]``   out  1,345.27 to 1,389.43
+south  met2   ``core_rst_n``        in   1,328.71
+south  met2   ``test_mode``         in   1,330.55
+south  met2   ``scan_en``           in   1,704.99
 south  met2   ``core_clk``          in   1,982.83
 south  met2   ``scan_in[7:0]``      in   see Scan
 south  met2   ``scan_out[7:0]``     out  see Scan
-=====  =====  ====================  ===  ===================
+=====  =====  ====================  ===  ====================
 
 The bits of a bus are not in index order along the edge. Each pin's exact
 rectangle is in the abstract.
 
-The timing models give the load of each input, 3.0 to 23.4 fF (the largest
-is ``reg_clk``), and allow each output at most 81 to 199 fF at ss.
-Transitions at the inputs are limited to 0.4 ns.
+At ss the timing models give the load of each input, 2.7 to 71.5 fF, and
+allow each output at most 81 to 199 fF. The largest load is ``reg_clk``,
+whose pin drives five leaf buffers of its tree directly. Transitions at the
+inputs are limited to 0.4 ns.
 
 Clocks
 ------
 
 Both clocks come from the chip, each to its own pin. They are asynchronous
 to each other, and the register port is the only path between them. The
-block generates no clock of its own. Inside, each clock passes only through
-its tree and the ``sdlclkp`` clock gates, which scan shift holds open.
+block generates no clock of its own. Inside, ``core_clk`` passes only through
+its tree and the ``sdlclkp`` clock gates, which scan shift holds open, and
+``reg_clk`` only through its tree.
 
 ============  ==========  ===============  ===============  ============================================
 clock         pin         ``func``         ``shift``        reaches
@@ -81,20 +84,35 @@ clock         pin         ``func``         ``shift``        reaches
 ``reg_clk``   north met2  20 ns (50 MHz)   40 ns (25 MHz)   the register-port front end, scan chain 7
 ============  ==========  ===============  ===============  ============================================
 
+Every used SRAM clock pin (``clk0`` of all seven macros, ``clk1`` of
+``sbuf0`` and ``sbuf1``) sits behind an ``sdlclkp`` gate of its own. Each
+gate is enabled by its port's registered select, so the macro is clocked
+only in the cycles of its accesses. With the 38 gates of the register banks
+the block holds 47 gates, all on ``core_clk``.
+
+Both modes' standalone constraints time the nine SRAM gates like the other
+38. They hold no command that names a gate and set no clock-gating check of
+their own. The clocks are propagated through every gate to the registers and
+macro pins behind it, and the timer infers a clock-gating check at each
+gate's enable from the cell's Liberty. In a timing session on these views,
+all 47 enables met that check in both modes at both corners. The timing
+models contain no clock-gating check, because every gate lies inside the
+block.
+
 The block was closed with 0.4 ns of setup and 0.05 ns of hold uncertainty
 on both clocks, so the chip's jitter must fit inside those.
 
 The insertion delay from the pin to the registers is shown below as the
 early and late arrival at the register that stands for the mean arrival,
 with a sharp edge at the pin. The timing models carry the tree in their
-clock-tree arcs, which span all registers (for ``core_clk`` at ss, 3.36 to
-3.80 ns at a sharp edge).
+clock-tree arcs, which span all registers (for ``core_clk`` at ss, 3.31 to
+3.72 ns at a sharp edge).
 
 ============  =================  =================
 clock         ss_100C_1v60       ff_n40C_1v95
 ============  =================  =================
-``core_clk``  3.467 to 3.832 ns  1.254 to 1.386 ns
-``reg_clk``   0.638 to 0.706 ns  0.242 to 0.267 ns
+``core_clk``  3.327 to 3.677 ns  1.204 to 1.331 ns
+``reg_clk``   0.196 to 0.216 ns  0.081 to 0.089 ns
 ============  =================  =================
 
 The port budgets count from that mean arrival and not from the pin. A chip
@@ -126,7 +144,7 @@ high the synchronizers are bypassed and each pin drives its clears
 directly.
 
 The block bounds the wire from each reset pin to every clear by one core
-period (slack 12.604 ns for ``core_rst_n`` and 12.770 ns for ``reg_rst_n``
+period (slack 12.683 ns for ``core_rst_n`` and 12.797 ns for ``reg_rst_n``
 at ss). The chip needs no clocked budget for the resets. Note that the
 timing models carry a setup check on each reset pin against its clock. It
 stands for that inner bound, and the chip may leave the reset pins
@@ -159,11 +177,11 @@ ports                                                 clock         ``func``    
 
 The standalone constraints give each budget as a plain number from the
 clock edge at the pin. At ss the ``smp_*`` input maximum is
-5.3 + 3.832 = 9.132 ns, where 3.832 ns is the late arrival of the reference
+5.3 + 3.677 = 8.977 ns, where 3.677 ns is the late arrival of the reference
 register. Input maxima and output minima take its late arrival and the
 others its early one, as sign-off does. Inputs read the same slack under
 these numbers as under the project's own constraints (within 0.5 ps).
-Outputs read up to 0.110 ns less at ss and 0.113 ns less at ff, because
+Outputs read up to 0.186 ns less at ss and 0.042 ns less at ff, because
 sign-off credits the clock branch that an output register shares with the
 reference register, which a plain number can't.
 
@@ -174,7 +192,7 @@ The table gives the worst slack of each interface in ``func`` mode, from
 the block's own netlist and parasitics with the standalone constraints
 (netlist) and from the timing model in a top level that holds the block
 (model), both under the same budgets and with a sharp edge at every input.
-The two agree within 3 ps in setup and 4 ps in hold at ss, and within 2 ps
+The two agree within 3 ps in setup and 6 ps in hold at ss, and within 2 ps
 at ff, on every port. No port path passes through an SRAM, so none of
 these figures rests on the SRAM's typical-only Liberty.
 
@@ -182,30 +200,30 @@ these figures rests on the SRAM's typical-only Liberty.
 ports              ss setup (ns)    ss hold (ns)     ff setup (ns)    ff hold (ns)
                    netlist / model  netlist / model  netlist / model  netlist / model
 =================  ===============  ===============  ===============  ===============
-``smp_i``          5.405 / 5.405    0.851 / 0.851    6.934 / 6.934    0.239 / 0.239
-``smp_q``          5.434 / 5.434    0.883 / 0.883    6.943 / 6.943    0.250 / 0.250
-``smp_valid``      5.572 / 5.572    0.733 / 0.733    6.960 / 6.960    0.208 / 0.208
-``smp_frame``      5.591 / 5.591    0.753 / 0.753    6.959 / 6.959    0.211 / 0.211
-``fwd_i``          4.623 / 4.621    1.146 / 1.144    6.137 / 6.136    0.370 / 0.370
-``fwd_q``          4.627 / 4.625    1.117 / 1.116    6.140 / 6.139    0.345 / 0.345
-``fwd_valid``      4.677 / 4.677    1.257 / 1.254    6.162 / 6.161    0.391 / 0.390
-``fwd_frame``      4.659 / 4.659    1.271 / 1.267    6.150 / 6.150    0.400 / 0.399
-``rpt_data``       3.749 / 3.746    0.629 / 0.626    5.454 / 5.453    0.165 / 0.165
-``rpt_valid``      4.436 / 4.436    0.797 / 0.794    5.633 / 5.632    0.221 / 0.220
-``rpt_ready``      2.360 / 2.360    1.524 / 1.524    5.484 / 5.484    0.444 / 0.444
-``reg_req``        9.030 / 9.030    0.443 / 0.443    10.801 / 10.801  0.102 / 0.102
-``reg_we``         10.003 / 10.003  0.904 / 0.904    11.126 / 11.126  0.231 / 0.231
-``reg_addr``       9.977 / 9.977    0.451 / 0.451    11.117 / 11.117  0.074 / 0.074
-``reg_wdata``      10.174 / 10.174  0.441 / 0.441    11.182 / 11.182  0.072 / 0.072
-``reg_rdata``      8.839 / 8.838    0.836 / 0.835    10.085 / 10.084  0.242 / 0.241
-``reg_ack``        9.197 / 9.196    1.055 / 1.053    10.136 / 10.135  0.314 / 0.314
-``scan_in``        7.117 / 7.117    0.566 / 0.566    8.811 / 8.811    0.139 / 0.139
-``scan_out``       7.746 / 7.745    0.578 / 0.577    8.950 / 8.949    0.140 / 0.140
+``smp_i``          5.668 / 5.668    0.691 / 0.691    7.016 / 7.016    0.195 / 0.195
+``smp_q``          5.520 / 5.520    0.671 / 0.671    6.965 / 6.965    0.186 / 0.186
+``smp_valid``      5.284 / 5.284    0.947 / 0.947    6.894 / 6.894    0.294 / 0.294
+``smp_frame``      5.463 / 5.463    0.740 / 0.740    6.968 / 6.968    0.211 / 0.211
+``fwd_i``          4.520 / 4.520    1.159 / 1.156    6.111 / 6.111    0.347 / 0.346
+``fwd_q``          4.472 / 4.472    1.166 / 1.165    6.100 / 6.100    0.359 / 0.359
+``fwd_valid``      4.662 / 4.662    1.152 / 1.148    6.168 / 6.168    0.349 / 0.349
+``fwd_frame``      4.686 / 4.684    1.185 / 1.183    6.169 / 6.167    0.365 / 0.365
+``rpt_data``       3.690 / 3.687    0.751 / 0.748    5.513 / 5.511    0.194 / 0.194
+``rpt_valid``      4.374 / 4.374    0.883 / 0.880    5.649 / 5.649    0.230 / 0.230
+``rpt_ready``      3.533 / 3.533    0.679 / 0.679    5.887 / 5.887    0.199 / 0.199
+``reg_req``        9.418 / 9.418    0.478 / 0.478    10.955 / 10.955  0.110 / 0.110
+``reg_we``         10.462 / 10.462  0.593 / 0.593    11.289 / 11.289  0.122 / 0.122
+``reg_addr``       10.366 / 10.366  0.475 / 0.475    11.267 / 11.267  0.084 / 0.084
+``reg_wdata``      10.367 / 10.367  0.474 / 0.474    11.267 / 11.267  0.082 / 0.082
+``reg_rdata``      8.871 / 8.871    0.895 / 0.895    10.063 / 10.063  0.260 / 0.260
+``reg_ack``        9.201 / 9.200    1.066 / 1.066    10.161 / 10.161  0.301 / 0.301
+``scan_in``        7.175 / 7.175    0.478 / 0.478    8.832 / 8.832    0.101 / 0.101
+``scan_out``       6.797 / 6.795    0.746 / 0.742    8.640 / 8.640    0.206 / 0.206
 =================  ===============  ===============  ===============  ===============
 
 The ``shift`` models were read back in the same way and agree with the
 netlist within the same margins. In ``shift`` every port but the scan
-ports has 28.8 ns or more of setup slack, and every port has the same hold
+ports has 28.87 ns or more of setup slack, and every port has the same hold
 slack as in ``func``. The scan ports, which the tester drives while
 shifting, read as follows.
 
@@ -213,8 +231,8 @@ shifting, read as follows.
 ports              ss setup (ns)    ss hold (ns)     ff setup (ns)    ff hold (ns)
                    netlist / model  netlist / model  netlist / model  netlist / model
 =================  ===============  ===============  ===============  ===============
-``scan_in``        27.117 / 27.117  0.566 / 0.566    28.812 / 28.812  0.139 / 0.139
-``scan_out``       27.152 / 27.152  0.578 / 0.577    28.812 / 28.811  0.140 / 0.140
+``scan_in``        27.175 / 27.175  0.478 / 0.478    28.832 / 28.832  0.101 / 0.101
+``scan_out``       26.797 / 26.795  0.746 / 0.742    28.640 / 28.640  0.206 / 0.206
 =================  ===============  ===============  ===============  ===============
 
 The models' checks at the inputs already hold the block's 5% derates, but
@@ -233,14 +251,14 @@ file of the stitching step of the same build.
 =====  ============  ======  ==================  ===================
 chain  clock         flops   ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  ============  ======  ==================  ===================
-0      ``core_clk``  1,072   294.63              937.71
-1      ``core_clk``  1,072   1,064.67            1,090.89
-2      ``core_clk``  1,072   1,191.63            1,240.39
-3      ``core_clk``  1,072   1,370.57            2,116.23
-4      ``core_clk``  1,072   3,190.79            3,386.75
-5      ``core_clk``  1,072   3,604.79            3,647.57
-6      ``core_clk``  1,072   3,735.43            3,812.25
-7      ``reg_clk``   80      1,362.75            1,445.09
+0      ``core_clk``  1,072   73.37               902.75
+1      ``core_clk``  1,073   943.69              1,123.09
+2      ``core_clk``  1,072   1,221.07            1,233.03
+3      ``core_clk``  1,073   1,294.67            1,430.37
+4      ``core_clk``  1,072   3,343.51            3,604.79
+5      ``core_clk``  1,073   3,685.75            3,687.13
+6      ``core_clk``  1,073   3,868.37            3,874.35
+7      ``reg_clk``   80      1,332.85            1,377.93
 =====  ============  ======  ==================  ===================
 
 To shift:
@@ -250,7 +268,7 @@ To shift:
 - Clock chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``, each at
   40 ns or slower. The two clocks need no relation to each other.
 - Give ``scan_in`` and take ``scan_out`` within the shift budgets of
-  10 ns. A pattern needs 1,072 shifts on ``core_clk`` and 80 on ``reg_clk``.
+  10 ns. A pattern needs 1,073 shifts on ``core_clk`` and 80 on ``reg_clk``.
 - The clock gates pass the clock while ``scan_en`` is high, so every chain
   shifts whatever the gates' enables hold.
 
@@ -258,9 +276,9 @@ Capture runs with ``scan_en`` low and is timed as ``func`` mode. No test
 patterns have been generated.
 
 Both modes hold ``scan_en`` by case analysis, so neither times the net
-itself. It reaches the scan enable of all 7,584 scan flops and the test
-enable of all 26 clock gates through a tree of 1,435 buffers and inverters,
-up to 25 in series. ``make check_scan_enable`` times it in a ``shift``
+itself. It reaches the scan enable of all 7,588 scan flops and the test
+enable of all 47 clock gates through a tree of 1,386 buffers and inverters,
+up to 33 in series. ``make check_scan_enable`` times it in a ``shift``
 session of its own with the case analysis removed and the shift input
 budget of 5.3 ns after the mean clock arrival. The table gives the
 figures of the final layout, with its parasitics of each corner.
@@ -268,17 +286,18 @@ figures of the final layout, with its parasitics of each corner.
 ==========================================  ============  ============
 ``scan_en``, from the shift edge            ss_100C_1v60  ff_n40C_1v95
 ==========================================  ============  ============
-delay from the pin to the last pin          6.800 ns      2.472 ns
-latest arrival, budget included             12.100 ns     7.772 ns
-capture edge needed after that shift edge   13.817 ns     8.539 ns
-hold, ``scan_en`` changing at the edge      +1.665 ns     +0.531 ns
+delay from the pin to the last pin          8.501 ns      3.092 ns
+latest arrival, budget included             13.801 ns     8.392 ns
+capture edge needed after that shift edge   15.335 ns     9.172 ns
+hold, ``scan_en`` changing at the edge      +1.020 ns     +0.323 ns
 ==========================================  ============  ============
 
-The capture edge is needed latest at the test enable of
-``u_report.u_copy_gate``, whose clock arrives early. The tester must
-therefore leave one whole shift period (40 ns) between the last shift edge
-and the capture edge, and one between the capture edge and the next shift
-edge. That leaves 26.2 ns to spare at ss. A capture edge one functional
+The capture edge is needed latest at the test enable of the clock gate
+``u_detector.g_entry[3].u_gate``, at both corners. Every gate is clocked
+ahead of the registers, so its test enable must settle earlier. The tester
+must therefore leave one whole shift period (40 ns) between the last shift
+edge and the capture edge, and one between the capture edge and the next
+shift edge. That leaves 24.7 ns to spare at ss. A capture edge one functional
 period (13.33 ns) after the last shift edge would be too early at ss.
 ``scan_en`` may change at the shift edge itself. The check fails if the
 needed edge lies beyond one shift period.
@@ -295,21 +314,21 @@ the block's met4 straps and met1 rails and the SRAMs' ``vccd1`` and
 
 The chip must join every strap at its west end, its east end or both, on
 met5 and at the strap's own y. Sign-off fed both ends of every strap. With
-5 mW assumed for each active SRAM, it read a static drop of 0.394% on
-``VGND`` and 0.383% on ``VPWR`` (7.10 mV, worst at ``prev``) against the
-3% limit. That figure is from the closing sign-off run of revision
-``525e056`` (run record "Closing sign-off run"), on the layout that these
-views describe. The same run gives 86.5 mW for the block on the workload at
-tt, 53.8 mW of it in the SRAMs. The chip's own drop up to the strap ends adds to the
-block's drop.
+5 mW assumed for each active SRAM, the record sign-off run of release 1.1
+(revision ``7390e1f``) read a static drop of 0.311% on ``VGND`` and 0.308% on
+``VPWR`` (5.61 mV, worst at ``prev``) against the 3% limit. The same run
+gives 62.3 mW for the block on the workload at tt, 37.3 mW of it in the
+SRAMs, of which 35 mW is the specification's fixed estimate of 5 mW for each
+(run record "Power on the workload"). The chip's own drop up to the
+strap ends adds to the block's drop.
 
 Keep-outs and routing layers
 ----------------------------
 
 - li1 and met1 to met4 are blocked over the whole die. No chip wire may
   cross the block on them. In the read-back a chip wire from the west edge
-  to the east edge went round the block (5,368.7 um, the shortest way round
-  being 5,362.1 um).
+  to the east edge went round the block (5,389.1 um, the shortest way round
+  being 5,379.8 um).
 - met5 is blocked over the die except for a band along each strap, 1.6 um
   wider than the strap on both sides and running across the full width. The
   chip can only join the straps there. No chip signal may cross the block
@@ -332,8 +351,10 @@ maximum RC rules and ff_n40C_1v95 with the minimum RC rules of the kit's
 extraction rules. The parasitics are extracted from the final DEF as
 sign-off extracts its own, with the kit's resistance for each cut layer
 (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohms a cut). They are
-the same files as sign-off's parasitics of this layout but for the date
-line.
+copies of the final stage's SPEF files. On the layout of 1.0 those were the
+same files as sign-off's parasitics but for the date line (run record
+"Hand-off views"). For this layout they have not yet been compared with
+sign-off's.
 
 ================================  ====================================================
 file                              content
@@ -374,8 +395,8 @@ The models carry no arc from ``scan_en`` or ``test_mode``, in either mode.
 Both modes hold these pins by case analysis, so no path starts at them and
 the model writer finds nothing to write. A change of ``scan_en`` between
 shift and capture is therefore not timed by the models. The chip times that
-net up to the block's pin, and the block's part is given under Scan (6.8 ns
-at ss, 2.5 ns at ff).
+net up to the block's pin, and the block's part is given under Scan (8.5 ns
+at ss, 3.1 ns at ff).
 
 For flat timing, read ``srch.v`` with the cells' Liberty of the corner and
 the SRAM Liberty, then the constraint file of the mode and corner, then the
@@ -387,32 +408,40 @@ instead.
 
 With a ``sky130_fd_sc_hd__buf_4`` added on every input but the clock pins,
 as the block was closed, the netlist, parasitics and standalone constraints
-give sign-off's worst setup and hold within 20 ps in both modes at both
-corners, on the same endpoints. The largest gap is 18 ps of setup in
-``func`` at ff, on the read of ``prof2a`` into its capture register. That
-path starts on the falling clock edge and ends on the rising one. Sign-off
-drives ``core_clk`` with a ``buf_4``, whose delay differs between the two
-edges, where the standalone files give the clock pins a sharp edge.
+give the final stage's worst setup and hold within 20 ps in both modes at
+both corners. The largest gap is 19.5 ps of setup in ``func`` at ff
+(4.952 ns against 4.971 ns), on the read of ``prof2a`` into its capture
+register. That path starts on the falling clock edge and ends on the rising
+one. The final stage, like sign-off, drives ``core_clk`` with a ``buf_4``,
+whose delay differs between the two edges, where the standalone files give
+the clock pins a sharp edge. The worst endpoints are the same but for hold
+at ff, in both modes. There the final stage reads 0.100 ns at ``reg_wdata``
+into the register port, where the standalone files read 0.114 ns, mostly
+because the final stage's ``buf_4`` on ``reg_clk`` is derated early at the
+reference register and late at the capture register. The standalone files'
+worst hold at ff is 0.102 ns, into a report copy register from a detector
+entry, and the final stage reads the same. The largest gap to this run's
+sign-off report is the same 19.5 ps of setup in ``func`` at ff (4.952 ns
+against 4.971 ns), within the 20 ps that ``make signoff`` allows.
 
 Estimates and open items
 ------------------------
 
 - Paths into and out of the SRAMs rest on the SRAM's typical-only Liberty
   with a 10% derate, so the block's figures for those paths are estimates.
-  The worst setup path at ss (slack 1.096 ns in ``func``, which sets the
-  models' least period of 12.237 ns) runs between registers. The worst hold
-  at ff is a removal check on the ``reg_clk`` reset synchronizer (0.096 ns
-  with ``buf_4`` drivers, as sign-off reads it), or 0.072 ns at
-  ``reg_wdata`` with a sharp edge at the inputs. The port figures above
-  don't depend on the SRAM either.
+  The worst setup path at ss (slack 1.218 ns in ``func``, which sets the
+  models' least period of 12.115 ns) runs between registers of a correlator
+  lane. The worst hold at ff is 0.100 ns with ``buf_4`` drivers, as the
+  final stage reads it, at ``reg_wdata`` into the register port, or
+  0.082 ns on the same path with a sharp edge at the inputs. The port
+  figures above don't depend on the SRAM either.
 - The drop figure assumes 5 mW for each active SRAM, which is an estimate,
   because the SRAM has no characterized power.
+- The power figure is an estimate as well. It is a fixed 5 mW for each SRAM
+  plus the timer's figure on the sign-off workload.
+- The clock gates change nothing at the ports. The function at every port
+  is unchanged cycle by cycle, and every port keeps its budget.
 - The top-level read-back timed the chip's wires as ideal and gave the
   block's inputs a sharp edge. A weaker driver than ``buf_4`` or more than
   10 fF on a port changes the figures.
 - The GDS is a copy of the final GDS, and nothing but sign-off reads it.
-- The figures above were first taken on a copy of the build folder of the
-  signed-off layout (run record "Hand-off views"). The whole sign-off run of
-  1.0.1 from a clean checkout of ``495f951`` built the same views and found
-  each mode's and corner's worst setup and hold within 20 ps of its own
-  (run record "Sign-off run of 1.0.1").
