@@ -172,7 +172,8 @@ the requirements and the released design (P1 to P3).
        gate delay late.
      - medium
      - The stage holds the nine SRAM gates off the tree, stops unless it
-       finds nine, and clocks each from a register leaf's parent net near its
-       pin.
+       finds nine, and joins each to a tree net near it whose arrival leaves
+       room for the gate's delay, timing each pin and trying other nets for
+       a pin more than 0.15 ns from the registers' mean.
      - clock-arrival check on the final layout at ss, ff and tt, with each
        SRAM pin and its gate listed
