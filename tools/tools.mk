@@ -11,6 +11,12 @@ export EXTRACTOR := openroad
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
+# ROUTE LOG
+# The router prints its final congestion table, which the global-route stage
+# is held to after it ends, also where no congestion report is written.
+ROUTE_LOG_FILES := tools/route_log.py
+ROUTE_LOG_CHECK = $(PYTHON) tools/route_log.py
+
 # SYNTHESIS
 # The script takes its settings as name and value pairs.
 SYNTH_SCRIPT := tools/synth.tcl
