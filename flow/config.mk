@@ -174,16 +174,9 @@ export SRAM_FAR_BUFFERS = 3
 
 # GLOBAL ROUTE
 # met1 and met2 keep 15% of their tracks back for detailed routing, met3 and
-# met4 5%. With the clock gates of release 1.1 each run put one or two gcells
-# a track over the platform's 20% and 10% reserves, with free tracks beside
-# them and at a different place each time: the detector's and the energy
-# unit's clusters, prev's west corner. Smaller reserves moved the spots and
-# did not remove them, and detailed routing ended with no violation in each
-# of the seven runs that reached it, so two such gcells are let through.
+# met4 5%. The final global route must leave every gcell within that reserve.
 export GRT_LAYER_ADJUSTMENTS = met1 0.15 met2 0.15 met3 0.05 met4 0.05
-# The final global route may leave this many gcells one track over the
-# reserve, and no more than one track on any.
-export GRT_OVERFLOW_GCELLS = 2
+export GRT_OVERFLOW_GCELLS = 0
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30
 

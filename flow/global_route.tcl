@@ -27,11 +27,13 @@ foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
 # The router goes on with overflow that its layers' reserve can take, so the
 # congestion report is read instead. The first route only gives repair its
 # parasitics, so its overflow is printed and the stage goes on. Detailed
-# routing starts only from a final route with at most GRT_OVERFLOW_GCELLS
-# gcells one track over the reserve. The report also lists edges whose usage
-# only equals their capacity; those are counted apart and do not stop the
-# flow.
-proc route_without_overflow {report strict} {
+# routing starts only from a final route with no more than
+# GRT_OVERFLOW_GCELLS gcells over the reserve, none by more than a track.
+# The report also lists edges whose usage only equals their capacity; those
+# are counted apart and do not stop the flow. Where no edge reaches its
+# capacity the router writes no report, so the stage's log is checked after
+# the stage for the router's own congestion table of the final route.
+proc route_without_overflow {name report strict} {
   file delete -force $report
   global_route -congestion_report_file $report -verbose
   set entries 0
@@ -56,9 +58,9 @@ proc route_without_overflow {report strict} {
       error "global route: $overflow gcells over capacity, up to $worst tracks, see $report"
     }
   }
-  puts "global_route: $overflow gcells over capacity, [expr {$entries - $overflow}] gcell edges at capacity"
+  puts "global_route: $name route: $overflow gcells over capacity, [expr {$entries - $overflow}] gcell edges at capacity"
 }
-route_without_overflow $::env(STAGE_DIR)/congestion.rpt 0
+route_without_overflow first $::env(STAGE_DIR)/congestion.rpt 0
 
 # REPAIR ON GLOBAL ROUTES
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
@@ -79,7 +81,7 @@ check_placement -verbose
 # FINAL ROUTE
 # Repair and diodes leave the incremental routes with a few gcells over
 # capacity. Routing all nets again gives the guides for detailed routing.
-route_without_overflow $::env(STAGE_DIR)/congestion_final.rpt 1
+route_without_overflow final $::env(STAGE_DIR)/congestion_final.rpt 1
 
 estimate_parasitics -global_routing
 stage_report $::env(STAGE_DIR) "global route, global-route parasitics"

@@ -28,13 +28,15 @@ stage_settings = $(filter-out THREADS STAGE_DIR PREVIOUS_DB,$(sort $(patsubst en
   $(shell grep -oh 'env([A-Z0-9_]*)' $(1)))))
 stage_words = $(foreach name,$(call stage_settings,$(1)),$(name)=$($(name)))
 
-# $(call stage,NAME,PREVIOUS,SCRIPTS,FILES)
+# $(call stage,NAME,PREVIOUS,SCRIPTS,FILES[,CHECK]) runs CHECK after the stage;
+# a failing CHECK removes the stage's database.
 define stage_rule
 $(call content_stamp,stage-$(1),$(if $(2),$(BUILD_DIR)/$(2)/srch.odb) $(3) $(4) $(KIT_VIEWS),$(call stage_words,$(3)))
 $(BUILD_DIR)/$(1)/srch.odb: $(call stamp,stage-$(1))
 	$$(call run_stage,$(1),$(if $(2),$(BUILD_DIR)/$(2)/srch.odb))
+	$(if $(5),$(5))
 endef
-stage = $(eval $(call stage_rule,$(1),$(2),$(3),$(4)))
+stage = $(eval $(call stage_rule,$(1),$(2),$(3),$(4),$(5)))
 
 # The final stage times every mode.
 export TIMING_MODES = constraints/func.sdc constraints/shift.sdc
@@ -46,7 +48,10 @@ $(call stage,scan,pdn,flow/scan.tcl flow/scan_twin.tcl)
 $(call stage,global_place,scan,flow/global_place.tcl,$(SDC_DEPS))
 $(call stage,place,global_place,flow/place.tcl flow/regions.tcl,$(SDC_DEPS))
 $(call stage,cts,place,flow/cts.tcl flow/regions.tcl flow/report.tcl,$(SDC_DEPS))
-$(call stage,global_route,cts,flow/global_route.tcl flow/report.tcl,$(SDC_DEPS))
+# The router's congestion table of the final route must agree with the stage's
+# own reading of the congestion report.
+$(call stage,global_route,cts,flow/global_route.tcl flow/report.tcl,$(SDC_DEPS) $(ROUTE_LOG_FILES),\
+  $(ROUTE_LOG_CHECK) $(BUILD_DIR)/global_route/log.txt $(GRT_OVERFLOW_GCELLS))
 $(call stage,detailed_route,global_route,flow/detailed_route.tcl flow/report.tcl flow/extract.tcl,$(SDC_DEPS))
 $(call stage,fill,detailed_route,flow/fill.tcl)
 $(call stage,eco,fill,flow/eco.tcl flow/report.tcl flow/extract.tcl,$(SDC_DEPS) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/$(ECO_SPEF_SLOW) $(ECO_SPEF_DIR)/$(ECO_SPEF_FAST)))
