@@ -118,8 +118,8 @@ clock         ss_100C_1v60       ff_n40C_1v95
 The port budgets count from that mean arrival and not from the pin. A chip
 register that is clocked as early as the block's clock pin gains the
 insertion delay on a path into the block and loses it on a path out of it.
-We suggest that the chip balance the registers that talk to the block
-against the block's registers. The timing models carry the insertion delay
+The chip should balance the registers that talk to the block against the
+block's registers. The timing models carry the insertion delay
 in their arcs, so a chip timed with them sees the difference as it is.
 
 Resets
@@ -338,8 +338,8 @@ Keep-outs and routing layers
   read-back the router joined all 159 pins from a top level with a 40 um
   margin round the block, on met1 to met4 with no violation.
 - The block keeps its cells 10 um inside the die edge, and the abstract
-  needs no halo beyond the die. We have not checked chip cells placed
-  closer to the block than that with DRC.
+  needs no halo beyond the die. Chip cells placed closer to the block than
+  that were not checked with DRC.
 - The GDS holds the pin shapes on both the pin and the drawing layers.
 
 Views

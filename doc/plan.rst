@@ -220,7 +220,7 @@ The cell figure of the sign-off limits, 46,000, is a ceiling and not the
 planned size. It is twice the planned size of about 23,000 cells that the
 first complete synthesis gave at ``LANES`` = 32, because synthesis settings
 alone move the count by about half. The size check allows 1.5 times the
-ceiling. The count after synthesis stays the figure that we report.
+ceiling. The count after synthesis stays the figure that is reported.
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test. One was made:
@@ -373,7 +373,7 @@ Timing of one result:
   16 *L* + 17 cycles after ``dwell_end`` (529 at *L* = 32), and the first
   report word is on ``rpt_data`` two cycles later.
 
-We settled these points ourselves:
+The specification leaves these points open, and the design settles them as follows:
 
 - Every estimate component lies within +-32768 because each correlation
   component lies within +-16,384. The squarer therefore takes a 16-bit
@@ -442,7 +442,7 @@ Timing of the front end:
   ``ctx_valid`` follows one cycle later. ``cfg_code`` must hold a new value
   from the cycle after ``cfg_code_write`` at the latest.
 
-We settled these points ourselves:
+The specification leaves these points open, and the design settles them as follows:
 
 - The symbols of a frame alignment lie on the chips *F* + *W* + 256 *j* for
   any whole *j*, negative ones included, with *k* = *j* mod 150. The first

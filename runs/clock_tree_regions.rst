@@ -24,10 +24,10 @@ removed before the tree, the same builder gave 105 ps of skew.
 That tree still clocked the SRAMs on a branch of their own, 2.3 ns ahead of
 the registers (u_energy.prof2a.u_macro/clk0 at 1.32 ns against a mean of
 about 3.6 ns at ss). Asking the builder to ignore insertion delays made the
-skew worse (1.7 ns). We now take the SRAM clock pins off the clock net while
-the tree is built and hang each on the nearest register leaf afterwards.
+skew worse (1.7 ns). The flow now takes the SRAM clock pins off the clock net
+while the tree is built and hangs each on the nearest register leaf afterwards.
 
-We also dropped the list of clkbuf cells for the tree. With clkbuf_4 and
+The list of clkbuf cells for the tree was also dropped. With clkbuf_4 and
 clkbuf_8 alone the latency rose to 7.9 to 8.2 ns, against 3.6 to 3.7 ns with
 the buffers and inverters of the approved list. The probe buffers, whose
 output lies on met5, went onto the flow's own don't-use list after global

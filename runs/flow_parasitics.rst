@@ -5,7 +5,7 @@ On the layout of run 9 the flow's final stage read +1.558 ns of setup slack
 at ss and +0.023 ns of hold at ff, where sign-off reads +1.097 ns and
 +0.096 ns. Its clock report gave core_clk latencies of 0.666 to 2.504 ns,
 while the clock-arrival check of the same layout read 3.374 to 3.687 ns at
-ss. We traced both gaps path by path and fixed them in the flow. The layout
+ss. Both gaps were traced path by path and fixed in the flow. The layout
 did not change.
 
 Cause
@@ -138,7 +138,7 @@ the final netlist, are byte for byte those of run 9 (final DEF sha256
 ``e22dc506...``). The detailed-route stage now reads +1.096 ns of setup at ss
 and +0.096 ns of hold at ff, both within 1 ps of the final stage. The stages
 take longer: detailed route 56 to 67 s (was 10 s) and final 77 to 105 s
-(was 7 s) in our runs, most of it in the extractions.
+(was 7 s) in these runs, most of it in the extractions.
 
 The ECO stage was run once with ``FLOW_ECO=1`` on this layout. It extracted
 both corners, found no setup or hold miss, added four hold buffers on

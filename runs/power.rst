@@ -32,8 +32,8 @@ combinational     2.194      3.537    0.000   5.731
 total                                        51.532
 =============  ========  =========  =======  ======
 
-Sign-off's timer part of that run was 51.517 mW, 0.03% below ours. Grouped
-as our timer grouped them, the sign-off instances agree within 0.15% in
+Sign-off's timer part of that run was 51.517 mW, 0.03% below the project's
+table. Grouped as the project's table groups them, the sign-off instances agree within 0.15% in
 every group.
 
 By unit, before and after (mW, timer only):
@@ -119,8 +119,8 @@ total                                        27.287    51.532
 =============  ========  =========  =======  ======  ========
 
 With 35 mW for the SRAMs that makes 62.3 mW. Sign-off's timer part of that
-run was 27.284 mW, 0.01% below ours, and its figure 62.284 mW against the
-limit of 68 mW. Grouped as our timer grouped them, the instances agree within
+run was 27.284 mW, 0.01% below the project's table, and its figure 62.284 mW
+against the limit of 68 mW. Grouped as the project's table groups them, the instances agree within
 0.04% in every group.
 
 The SRAMs saved 16.5 mW, as estimated. The registers and clock trees saved

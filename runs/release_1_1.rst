@@ -1,8 +1,9 @@
 Release 1.1
 ===========
 
-Release 1.1 is revision ``4fc4aac``. We cloned it into a new folder, linked
-its ``build/`` to an empty folder under ``/var/cache`` and ran::
+Release 1.1 is revision ``4fc4aac``. It was cloned into a new folder, its
+``build/`` was linked to an empty folder under ``/var/cache``, and this was
+run::
 
    make signoff THREADS=8 SIGNOFF_ARGS=--release
 

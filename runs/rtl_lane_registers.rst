@@ -12,15 +12,15 @@ lanes:
          u_correlator.g_lane[0].u_lane.hold_i[0], ... and 2555 more
 
 ``points.txt`` listed every sum, drain hold and product register of the 32
-lanes as ``differs`` and nothing else of the design, while our own
+lanes as ``differs`` and nothing else of the design, while the project's
 equivalence check proved the synthesized netlist equal to the RTL and the
 bench passed on both netlists.
 
 Cause
 -----
 
-We read the check's three RTL readings again with the scripts that it left
-in its folder, and traced which register drives each lane. In the reading
+The check's three RTL readings were read again with the scripts that it left
+in its folder, and the register that drives each lane was traced. In the reading
 that keeps all registers, the enable copies form one 8-bit net
 ``u_correlator.enable_copy`` in which bit 1 drives the gate of
 ``g_copy[6]``, bit 2 that of ``g_copy[5]`` and so on: the unpacked array

@@ -8,7 +8,7 @@ gate. After the last shift edge the tester lowers it, and it must settle at
 every one of those pins before the capture edge. After capture it rises and
 must settle again before the next shift edge.
 
-We timed it on the final layout of run 9 (``build/srch/final`` at revision
+It was timed on the final layout of run 9 (``build/srch/final`` at revision
 ``72b4e07``) with ``scripts/scan_enable_timing.tcl`` in the router's Tcl
 shell, at ss_100C_1v60 and ff_n40C_1v95, one corner a session. Each session
 reads the shift constraints, removes the case analysis on ``scan_en`` and
@@ -76,7 +76,7 @@ hold slack, change at the edge         1.691             1.665             0.533
 The latest arrival is at ``u_sttd.pair_hyp[4]$_DFFE_PP_/SCE`` and the
 earliest at ``u_correlator.g_lane[12].u_lane.hold_i[5]$_DFFE_PP_/SCE`` in
 all four sessions. The needed edge is set by the clock gate
-``u_report.u_copy_gate.u_cell``, except at ff with our own RC, where
+``u_report.u_copy_gate.u_cell``, except at ff with the flow's own RC, where
 ``u_sttd.separate$_DFF_PP0_/SCE`` sets it. The gate's
 clock arrives at 2.13 ns at ss, 1.8 ns ahead of the reference register, so
 the budget counted from the mean arrival costs it that much:

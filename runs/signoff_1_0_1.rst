@@ -1,8 +1,8 @@
 Sign-off run of 1.0.1
 =====================
 
-We cloned revision ``495f951`` into a new folder, linked its ``build/`` to an
-empty folder under ``/var/cache`` and ran::
+Revision ``495f951`` was cloned into a new folder, its ``build/`` was linked
+to an empty folder under ``/var/cache``, and this was run::
 
    make signoff THREADS=8 SIGNOFF_ARGS=--record
 

@@ -1,8 +1,8 @@
 Sign-off runs of 1.1
 ====================
 
-We cloned revision ``7390e1f`` into a new folder, linked its ``build/`` to an
-empty folder under ``/var/cache`` and ran::
+Revision ``7390e1f`` was cloned into a new folder, its ``build/`` was linked
+to an empty folder under ``/var/cache``, and this was run::
 
    make signoff THREADS=8 SIGNOFF_ARGS=--record
 

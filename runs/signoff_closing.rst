@@ -1,8 +1,8 @@
 Closing sign-off run
 ====================
 
-We cloned revision ``525e056`` into a new folder, linked its ``build/`` to an
-empty folder under ``/var/cache`` and ran::
+Revision ``525e056`` was cloned into a new folder, its ``build/`` was linked
+to an empty folder under ``/var/cache``, and this was run::
 
    make signoff THREADS=8 SIGNOFF_ARGS=--record
 
@@ -84,4 +84,4 @@ What was not checked
 - SRAM timing and power rest on the typical-only SRAM Liberty and are
   estimates.
 - The rtl and equiv checks compare with ``scan_en`` at 0. Shift is covered by
-  our scan-shift simulation of the final netlist.
+  the project's scan-shift simulation of the final netlist.

@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-We ran every check once on the layout of run 4 (final DEF and merged GDS in
+Every check was run once on the layout of run 4 (final DEF and merged GDS in
 the build folder, synthesized netlist of 22,648 cells). The run took 34
 minutes, most of it in drc (2,063 s). The verdict was SIGNOFF FAIL, with 28
 checks passed, rtl and record failed, and frozen, rebuilt, levels and faults
@@ -58,7 +58,7 @@ straps, because no power sources are given, so it says little about the real
 supply.
 
 After the sign-off configuration named the run-time SRAM LEF and the met5
-strap ends as supply sources, we ran antenna and ir again on the same
+strap ends as supply sources, antenna and ir were run again on the same
 layout (``--only antenna,ir``). Both passed: no net breaks an antenna rule
 with the SRAM inputs counted, and the static drop is 0.392% on VGND and
 0.380% on VPWR (7.05 mV, worst at prev), against the 3% limit. The rtl check

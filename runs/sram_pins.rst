@@ -1,10 +1,9 @@
 SRAM pins on the final layout
 =============================
 
-We read the final database of run 9 (revision ``c816f69``) for two findings
-of the design review:
-the length of the sample buffers' read-address nets (R7) and the clock pins of
-the port-0-only macros (R8).
+The final database of run 9 (revision ``c816f69``) was read for two
+findings of the design review: the length of the sample buffers'
+read-address nets (R7) and the clock pins of the port-0-only macros (R8).
 
 Read address
 ------------
@@ -22,8 +21,8 @@ macro              pins  mean       worst
 The plan's case was 330 to 470 um with band-side drivers. The mean is about
 half of that or less, but the worst net of ``sbuf1`` still reaches the low end
 of the range. On run 4 the figures were 191.5 and 208.1 um mean, 328.6 and
-328.0 um worst. We
-did not trace which drivers give the longest nets. The sign-off electrical
+328.0 um worst. The drivers of the longest nets were
+not traced. The sign-off electrical
 check passes on every pin of these nets and the read path has setup slack, so
 the placement was left as it is, and the finding stays partly met.
 
@@ -36,5 +35,5 @@ core clock tree reaches nine SRAM clock pins: ``clk0`` of all seven macros and
 ``clk1`` of ``sbuf0`` and ``sbuf1``. The constraint check lists the five tied
 pins as unclocked, which the check allows by name.
 
-The figures come from a script of ours that reads ``build/srch/final/srch.odb``
+The figures come from a project script that reads ``build/srch/final/srch.odb``
 and sums the pin boxes of each net. It is not part of the flow.

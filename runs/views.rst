@@ -94,7 +94,7 @@ session, the views' path arrives 0.177 ns later (0.198 ns more in the data
 path, 0.022 ns less in the launch clock), and its required time falls
 0.075 ns (0.072 ns in the capture clock).
 
-We checked the possible causes in turn:
+The possible causes were checked in turn:
 
 - Clocks are propagated in both, through the same tree, with the same
   uncertainty and derates (5% early and late on cells and nets, 10% on the
@@ -217,7 +217,7 @@ three places.
   a ``buf_4`` and the standalone file sets no driving cell. The session of
   the project's constraints now records the driving cell without setting
   it, so both see the same input edge.
-- Our parasitics check took 367 drivers without parasitics as missing. They
+- The project's parasitics check took 367 drivers without parasitics as missing. They
   were outputs that drive nothing, such as the unused read ports of the
   SRAMs. The check now allows a driver without parasitics only where nothing
   else is on its net.
