@@ -9,6 +9,17 @@ VIEWS_STAMPS = $(VIEWS_DIR)/stamps
 
 # Every mode gets standalone constraints and a timing model at each corner.
 VIEWS_MODES = func shift
+# The scan views take the shift constraints with scan_en free and clocked
+# with the budget of its own check, so that their models carry its setup and
+# hold against the chain clocks. test_mode stays held, as the tester holds it
+# through shift and capture. Sign-off holds scan_en in both modes, so these
+# views have no sign-off figures to meet.
+VIEWS_SCAN = scan
+VIEWS_SCAN_SOURCE = shift
+VIEWS_SCAN_PORT = scan_en
+VIEWS_SETS = $(VIEWS_MODES) $(VIEWS_SCAN)
+views_constraints = constraints/$(if $(filter $(VIEWS_SCAN),$(1)),$(VIEWS_SCAN_SOURCE),$(1)).sdc
+views_free = $(if $(filter $(VIEWS_SCAN),$(1)),$(VIEWS_SCAN_PORT) $(SCAN_ENABLE_INPUT_NS))
 # A timing corner pairs the cells' Liberty with an RC corner of the kit's
 # extraction rules: slow with maximum RC, fast with minimum RC.
 VIEWS_CORNERS = slow fast
@@ -32,6 +43,9 @@ VIEWS_TOP_MARGIN = 40
 # own netlist and parasitics, in ns. The models' tables moved port slacks by
 # at most 4 ps when the read-back was set up.
 VIEWS_MODEL_TOLERANCE = 0.010
+# Largest difference, in ns, between the scan models and the scan-enable
+# check in the edge that capture needs and in hold.
+VIEWS_SCAN_TOLERANCE = 0.020
 # The resets have a bound on their wires inside the block and no clocked
 # budget, so the top level doesn't time them against the models.
 VIEWS_UNCLOCKED_PORTS = core_rst_n reg_rst_n
@@ -101,21 +115,24 @@ VIEWS_SPEF = $(VIEWS_DIR)/srch_max.spef $(VIEWS_DIR)/srch_min.spef
 # slacks that the project's own constraints give there.
 define views_sdc_rule
 $(call views_stamp,sdc-$(1)-$(2),$(VIEWS_DB) $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(SDC_FILES) $(SIGNOFF_SDC) \
-  $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_sdc.tcl flow/views_timing.tcl)
+  $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_sdc.tcl flow/views_timing.tcl,$(call views_free,$(1)))
 
-$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc $(VIEWS_WORK)/drivers_$(1)_$(call views_corner,$(2)).sdc &: \
+$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc $(VIEWS_WORK)/drivers_$(1)_$(call views_corner,$(2)).sdc \
+  $(if $(call views_free,$(1)),$(VIEWS_WORK)/clock_drivers_$(1)_$(call views_corner,$(2)).sdc) &: \
   $(VIEWS_STAMPS)/sdc-$(1)-$(2)
 	$$(call views_run,views_sdc,sdc_$(1)_$(call views_corner,$(2)),VIEWS_DB=$(VIEWS_DB) \
 	  VIEWS_LIB=$(VIEWS_LIB_$(2)) VIEWS_SPEF=$(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef \
-	  VIEWS_MODE_SDC=constraints/$(1).sdc VIEWS_CORNER=$(call views_corner,$(2)) \
+	  VIEWS_MODE_SDC=$(call views_constraints,$(1)) VIEWS_CORNER=$(call views_corner,$(2)) \
+	  $(if $(call views_free,$(1)),VIEWS_FREE_PORT=$(VIEWS_SCAN_PORT) VIEWS_FREE_INPUT_NS=$(SCAN_ENABLE_INPUT_NS) \
+	  VIEWS_CLOCK_DRIVERS=$(VIEWS_WORK)/clock_drivers_$(1)_$(call views_corner,$(2)).sdc) \
 	  VIEWS_OUT=$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
 	  VIEWS_DRIVERS=$(VIEWS_WORK)/drivers_$(1)_$(call views_corner,$(2)).sdc \
 	  VIEWS_PORT_TIMING=$(VIEWS_WORK)/project_$(1)_$(call views_corner,$(2)).txt \
 	  VIEWS_CHECK_SETUP=$(VIEWS_WORK)/setup_project_$(1)_$(call views_corner,$(2)).txt \
 	  VIEWS_REFERENCES=$(VIEWS_WORK)/references_$(1)_$(call views_corner,$(2)).txt)
 endef
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
-VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/srch_$(mode)_$(name).sdc))
+$(foreach mode,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
+VIEWS_SDC = $(foreach mode,$(VIEWS_SETS),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/srch_$(mode)_$(name).sdc))
 
 # TIMING MODELS
 # One mode and corner a session, from the standalone constraints, which set
@@ -129,8 +146,8 @@ $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).lib: $(VIEWS_STAMPS)/lib-$(1)-$
 	  VIEWS_LIB=$(VIEWS_LIB_$(2)) VIEWS_SDC=$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
 	  VIEWS_SPEF=$(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef VIEWS_OUT=$$@)
 endef
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_rule,$(mode),$(corner)))))
-VIEWS_LIBERTY = $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/srch_$(mode)_$(name).lib))
+$(foreach mode,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_rule,$(mode),$(corner)))))
+VIEWS_LIBERTY = $(foreach mode,$(VIEWS_SETS),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/srch_$(mode)_$(name).lib))
 
 # READ-BACK
 # The netlist and parasitics with the standalone constraints, in each mode
@@ -151,25 +168,38 @@ $(VIEWS_WORK)/block_$(1)_$(call views_corner,$(2)).txt $(VIEWS_WORK)/worst_$(1)_
 	  VIEWS_CHECK_SETUP=$(VIEWS_WORK)/setup_block_$(1)_$(call views_corner,$(2)).txt)
 	@grep -h "worst setup" $(VIEWS_LOGS)/block_$(1)_$(call views_corner,$(2)).log
 endef
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_block_rule,$(mode),$(corner)))))
+$(foreach mode,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_block_rule,$(mode),$(corner)))))
 
 # The abstract and each timing model in a top level that holds the block,
-# with wires routed to its pins.
+# with wires routed to its pins. The scan models are then timed as the
+# scan-enable check times the netlist, from that check's report.
+views_scan_check = $(if $(call views_free,$(1)),$(VIEWS_WORK)/drivers_$(1)_$(2).sdc \
+  $(VIEWS_WORK)/clock_drivers_$(1)_$(2).sdc $(SCAN_ENABLE_DIR)/$(2).rpt)
+
 define views_top_rule
 $(call views_stamp,top-$(1)-$(2),$(VIEWS_DIR)/srch.lef $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).lib \
   $(VIEWS_DIR)/srch.v $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc $(VIEWS_LIB_$(2)) $(TECH_LEF) $(SC_LEF) \
-  $(TRACKS_TCL) flow/views_readback_top.tcl flow/views_timing.tcl,$(VIEWS_TOP_MARGIN) $(ROW_SITE) \
-  $(PIN_LAYER_HOR) $(PIN_LAYER_VER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+  $(TRACKS_TCL) flow/views_readback_top.tcl flow/views_timing.tcl \
+  $(call views_scan_check,$(1),$(call views_corner,$(2))),$(VIEWS_TOP_MARGIN) $(ROW_SITE) \
+  $(PIN_LAYER_HOR) $(PIN_LAYER_VER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(call views_free,$(1)))
 
-$(VIEWS_WORK)/top_$(1)_$(call views_corner,$(2)).txt: $(VIEWS_STAMPS)/top-$(1)-$(2)
+$(VIEWS_WORK)/top_$(1)_$(call views_corner,$(2)).txt \
+  $(if $(call views_free,$(1)),$(VIEWS_WORK)/scan_enable_$(call views_corner,$(2)).txt) &: $(VIEWS_STAMPS)/top-$(1)-$(2)
 	$$(call views_run,views_readback_top,top_$(1)_$(call views_corner,$(2)),VIEWS_LEF=$(VIEWS_DIR)/srch.lef \
 	  VIEWS_LIB=$(VIEWS_LIB_$(2)) VIEWS_MODEL=$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).lib \
 	  VIEWS_NETLIST=$(VIEWS_DIR)/srch.v VIEWS_SDC=$(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
 	  VIEWS_WORK=$(VIEWS_WORK)/top_$(1)_$(call views_corner,$(2)) VIEWS_TOP_MARGIN=$(VIEWS_TOP_MARGIN) \
-	  VIEWS_PORT_TIMING=$$@)
-	@grep -h "^pins agree\|^routed\|^the wire across" $(VIEWS_LOGS)/top_$(1)_$(call views_corner,$(2)).log
+	  $(if $(call views_free,$(1)),VIEWS_SCAN_ENABLE_CHECK=$(SCAN_ENABLE_DIR)/$(call views_corner,$(2)).rpt \
+	  VIEWS_SCAN_ENABLE_PORT=$(VIEWS_SCAN_PORT) VIEWS_DRIVERS=$(VIEWS_WORK)/drivers_$(1)_$(call views_corner,$(2)).sdc \
+	  VIEWS_CLOCK_DRIVERS=$(VIEWS_WORK)/clock_drivers_$(1)_$(call views_corner,$(2)).sdc \
+	  VIEWS_SCAN_ENABLE_TIMING=$(VIEWS_WORK)/scan_enable_$(call views_corner,$(2)).txt) \
+	  VIEWS_PORT_TIMING=$(VIEWS_WORK)/top_$(1)_$(call views_corner,$(2)).txt)
+	@grep -h "^pins agree\|^routed\|^the wire across\|in the model:" $(VIEWS_LOGS)/top_$(1)_$(call views_corner,$(2)).log
 endef
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_top_rule,$(mode),$(corner)))))
+$(foreach mode,$(VIEWS_SETS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_top_rule,$(mode),$(corner)))))
+
+# The check's reports are written with its pass file.
+$(SCAN_ENABLE_DIR)/%.rpt: $(FLOW_CHECK_DIR)/scan_enable.pass ;
 
 # The abstract against the final DEF, with the pin table.
 $(call views_stamp,abstract,$(VIEWS_DIR)/srch.lef $(VIEWS_SOURCE)/srch.def scripts/check_abstract.py \
@@ -181,18 +211,30 @@ $(VIEWS_WORK)/pins.txt: $(VIEWS_STAMPS)/abstract
 	  --blocked $(VIEWS_BLOCKED_LAYERS) --supply-layer $(VIEWS_SUPPLY_LAYER) --tech $(TECH_LEF) --table $@
 
 VIEWS_READBACK = $(VIEWS_WORK)/pins.txt \
-  $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/block_$(mode)_$(name).txt)) \
-  $(foreach mode,$(VIEWS_MODES),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/top_$(mode)_$(name).txt))
+  $(foreach mode,$(VIEWS_SETS),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/block_$(mode)_$(name).txt)) \
+  $(foreach mode,$(VIEWS_SETS),$(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/top_$(mode)_$(name).txt))
 
 # Every read-back must agree before the views count as made.
 $(call views_stamp,compare,$(VIEWS_READBACK) $(VIEWS_SDC) scripts/compare_port_timing.py,$(VIEWS_MODEL_TOLERANCE) \
   $(VIEWS_UNCLOCKED_PORTS))
 
 $(VIEWS_WORK)/pass: $(VIEWS_STAMPS)/compare
-	$(PYTHON) scripts/compare_port_timing.py --work $(VIEWS_WORK) --modes $(VIEWS_MODES) \
+	$(PYTHON) scripts/compare_port_timing.py --work $(VIEWS_WORK) --modes $(VIEWS_SETS) \
 	  --corners $(VIEWS_CORNER_NAMES) --tolerance $(VIEWS_MODEL_TOLERANCE) \
 	  --unclocked $(VIEWS_UNCLOCKED_PORTS) --table $(VIEWS_WORK)/port_timing.txt
 	touch $@
+
+# The scan models' arcs from scan_en, and the model timed as the check times
+# the netlist, against the check's figures at each corner.
+VIEWS_SCAN_TIMING = $(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_WORK)/scan_enable_$(name).txt \
+  $(VIEWS_DIR)/srch_$(VIEWS_SCAN)_$(name).lib $(SCAN_ENABLE_DIR)/$(name).rpt)
+$(call views_stamp,scan-enable,$(VIEWS_SCAN_TIMING) scripts/compare_scan_enable.py,$(VIEWS_SCAN_TOLERANCE) \
+  $(VIEWS_SCAN_PORT))
+
+$(VIEWS_WORK)/scan_enable.txt: $(VIEWS_STAMPS)/scan-enable
+	$(PYTHON) scripts/compare_scan_enable.py --port $(VIEWS_SCAN_PORT) --check $(SCAN_ENABLE_DIR) \
+	  --models $(foreach name,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/srch_$(VIEWS_SCAN)_$(name).lib) \
+	  --work $(VIEWS_WORK) --corners $(VIEWS_CORNER_NAMES) --tolerance $(VIEWS_SCAN_TOLERANCE) --table $@
 
 # The worst slacks of the netlist with parasitics against sign-off's. Only the
 # report's figures are read, and none of its checks is run or repeated. The
@@ -206,4 +248,4 @@ $(VIEWS_WORK)/signoff.txt: $(VIEWS_WORST) $(VIEWS_SOURCE)/srch.def scripts/compa
 	  --def $(VIEWS_SOURCE)/srch.def --constraints $(SDC_FILES) --table $@
 
 views: $(VIEWS_DIR)/srch.gds $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_WORK)/pass \
-  $(VIEWS_WORK)/signoff.txt
+  $(VIEWS_WORK)/scan_enable.txt $(VIEWS_WORK)/signoff.txt

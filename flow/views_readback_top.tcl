@@ -201,10 +201,12 @@ if {$length < $shortest} {
 # Only the clocks, port budgets and design-wide settings apply at the top
 # level. The model's checks at its inputs hold the block's derates, but its
 # arcs to the outputs don't, so the top level derates them as it derates its
-# own cells. The bounds on the reset wires stay inside the block.
+# own cells. The bounds on the reset wires stay inside the block. False paths
+# between the clocks at a port, such as those of a free scan_en, apply at the
+# block's pins as well.
 set boundary {
   create_clock set_clock_uncertainty set_propagated_clock set_timing_derate set_case_analysis set_load
-  set_input_delay set_output_delay set_max_transition
+  set_input_delay set_output_delay set_max_transition set_false_path
 }
 set channel [open $::env(VIEWS_SDC)]
 set kept {}
@@ -220,3 +222,70 @@ puts $channel [join $kept "\n"]
 close $channel
 read_sdc $work/boundary.sdc
 write_port_slacks $::env(VIEWS_PORT_TIMING) [lsearch -all -inline -not -glob [timed_ports] cross_*] u_srch/
+
+# SCAN ENABLE AGAINST ITS CHECK
+# The model is timed as the scan-enable check times the netlist: the
+# project's drivers on every input, clock pins included, and the check's own
+# budget from its reference registers, which it measured with those drivers.
+# Each pin is judged against its own clock, as in the check.
+if {[info exists ::env(VIEWS_SCAN_ENABLE_CHECK)] && $::env(VIEWS_SCAN_ENABLE_CHECK) ne ""} {
+  require_files $::env(VIEWS_SCAN_ENABLE_CHECK) $::env(VIEWS_DRIVERS) $::env(VIEWS_CLOCK_DRIVERS)
+  set port_name $::env(VIEWS_SCAN_ENABLE_PORT)
+  set port [get_ports $port_name]
+  set channel [open $::env(VIEWS_SCAN_ENABLE_CHECK)]
+  set report [read $channel]
+  close $channel
+  if {![regexp -line {^input budget: (\S+) ns after the mean clock arrival, minimum (\S+) ns$} $report -> late_ns early_ns]} {
+    error "no input budget in $::env(VIEWS_SCAN_ENABLE_CHECK)"
+  }
+  set references [regexp -all -inline -line {^reference of (\S+): \S+, (\S+) to (\S+) ns$} $report]
+  if {[llength $references] / 4 != [llength [all_clocks]]} {
+    error "$::env(VIEWS_SCAN_ENABLE_CHECK) gives no reference for every clock"
+  }
+
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock $port
+  }
+  source $::env(VIEWS_DRIVERS)
+  source $::env(VIEWS_CLOCK_DRIVERS)
+  set add {}
+  foreach {line clock early late} $references {
+    set_input_delay -clock $clock -max [expr {$late + $late_ns}] {*}$add $port
+    set_input_delay -clock $clock -min [expr {$early + $early_ns}] {*}$add $port
+    set add -add_delay
+  }
+
+  array set need {}
+  array set hold {}
+  foreach side {max min} {
+    foreach end [sta::find_timing_paths -from $port -path_delay $side -group_path_count 1000 -endpoint_path_count 1000] {
+      set launch [get_name [$end startpoint_clock]]
+      set capture [get_name [$end target_clk]]
+      if {$launch ne $capture} {
+        continue
+      }
+      if {$side eq "max"} {
+        set value [expr {([$end data_arrival_time] - [$end data_required_time] + [$end target_clk_time]) * 1e9}]
+        if {![info exists need($capture)] || $value > $need($capture)} {
+          set need($capture) $value
+        }
+      } else {
+        set value [expr {[$end slack] * 1e9}]
+        if {![info exists hold($capture)] || $value < $hold($capture)} {
+          set hold($capture) $value
+        }
+      }
+    }
+  }
+  # One line a clock: CLOCK NEED HOLD, with a dash where the model has no path.
+  set channel [open $::env(VIEWS_SCAN_ENABLE_TIMING) w]
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set figures {}
+    foreach table {need hold} {
+      lappend figures [expr {[info exists ${table}($clock)] ? [format %.4f [set ${table}($clock)]] : "-"}]
+    }
+    puts $channel "$clock [join $figures]"
+    puts "$port_name on $clock in the model: capture edge needed [lindex $figures 0] ns, hold slack [lindex $figures 1] ns"
+  }
+  close $channel
+}

@@ -50,6 +50,62 @@ foreach command $sdc_commands {
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 
+# FREE PORT
+# VIEWS_FREE_PORT leaves the mode's case analysis and is clocked like an
+# input against every clock, from the mean arrival, so that a model written
+# from these constraints carries its setup and hold.
+set free_name ""
+set free_case ""
+set free_commands {}
+if {[info exists ::env(VIEWS_FREE_PORT)] && $::env(VIEWS_FREE_PORT) ne ""} {
+  set free_name $::env(VIEWS_FREE_PORT)
+  set free_port [get_ports -quiet $free_name]
+  if {[llength $free_port] != 1 || [get_property $free_port direction] ne "input"} {
+    error "VIEWS_FREE_PORT $free_name is no single input"
+  }
+  set free_ns $::env(VIEWS_FREE_INPUT_NS)
+  if {![string is double -strict $free_ns]} {
+    error "VIEWS_FREE_INPUT_NS is not a number: $free_ns"
+  }
+  foreach entry $trace {
+    set words [lindex $entry 2]
+    if {[lindex $words 0] eq "set_case_analysis"
+        && [lmap object [lindex $words end] { get_full_name $object }] eq [list $free_name]} {
+      if {$free_case ne ""} {
+        error "$::env(VIEWS_MODE_SDC) sets the case of $free_name more than once"
+      }
+      set free_case $entry
+    }
+  }
+  if {$free_case eq ""} {
+    error "$::env(VIEWS_MODE_SDC) holds no case analysis on $free_name"
+  }
+  unset_case_analysis $free_port
+  set add {}
+  foreach clock [all_clocks] {
+    set reference [at_mean_arrival [get_name $clock]]
+    if {[llength $reference] != 4} {
+      error "no reference register for [get_name $clock]"
+    }
+    foreach {side delay} [list -max $free_ns -min 0.0] {
+      set words [list set_input_delay {*}$reference $side $delay {*}$add $free_port]
+      {*}$words
+      lappend free_commands $words
+    }
+    set add -add_delay
+  }
+  set free_delays [llength $free_commands]
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      if {$launch ne $capture} {
+        set words [list set_false_path -from $launch -through $free_port -to $capture]
+        {*}$words
+        lappend free_commands $words
+      }
+    }
+  }
+}
+
 # A load set after the parasitics is timed wrongly until they are read again.
 read_spef $::env(VIEWS_SPEF)
 write_port_slacks $::env(VIEWS_PORT_TIMING) [timed_ports]
@@ -223,7 +279,11 @@ proc comment_above {path line commands} {
 set corner $::env(VIEWS_CORNER)
 set mode [file rootname [file tail $::env(VIEWS_MODE_SDC)]]
 set output {}
-lappend output "# Written by flow/views_sdc.tcl from constraints/$mode.sdc on the final layout, at $corner"
+if {$free_name eq ""} {
+  lappend output "# Written by flow/views_sdc.tcl from constraints/$mode.sdc on the final layout, at $corner"
+} else {
+  lappend output "# Written by flow/views_sdc.tcl from constraints/$mode.sdc with $free_name free, on the final layout, at $corner"
+}
 lappend output "# with the parasitics of [file tail $::env(VIEWS_SPEF)]. It sources nothing."
 set reference_file [open $::env(VIEWS_REFERENCES) w]
 set references {}
@@ -262,6 +322,10 @@ foreach entry $trace {
     if {$command eq "set_timing_derate" && ![llength $reasons] && $previous ne "set_timing_derate"} {
       lappend comment "# On-chip variation, early and late, on every cell and net."
     }
+    # The free port keeps the heading of its case analysis but not its reason.
+    if {$entry eq $free_case} {
+      set comment [lsearch -all -inline -regexp $comment {^#[^a-z]*$}]
+    }
     if {[llength $comment] && [lindex $comment 0] eq [string toupper [lindex $comment 0]]} {
       lappend output ""
     }
@@ -269,6 +333,20 @@ foreach entry $trace {
     set last_origin [list $path $line]
   }
   set previous $command
+  if {$entry eq $free_case} {
+    lappend output [format "# %s is clocked with %s ns of budget after the mean arrival of each clock, so that" \
+      $free_name [regsub {\.?0+$} [format %.3f $free_ns] {}]]
+    lappend output "# its change between shift and capture is timed at every scan flop and clock gate."
+    foreach words [lrange $free_commands 0 $free_delays-1] {
+      lappend output {*}[command_text $words]
+    }
+    lappend output "# The tester changes $free_name once, within the budget after the last shift edge of every"
+    lappend output "# clock, so each pin is timed only against the delay of its own clock."
+    foreach words [lrange $free_commands $free_delays end] {
+      lappend output {*}[command_text $words]
+    }
+    continue
+  }
   if {$command eq "set_driving_cell"} {
     lappend output "# No driving cell: the chip's own drivers stand in its place, and a timing model"
     lappend output "# written with one counts that cell into every arc."
@@ -291,6 +369,7 @@ foreach clock [all_clocks] {
   }
 }
 set drivers {}
+set clock_drivers {}
 foreach entry $trace {
   set words [lindex $entry 2]
   if {[lindex $words 0] ne "set_driving_cell"} {
@@ -301,16 +380,33 @@ foreach entry $trace {
     error "set_driving_cell does not end with its ports: $words"
   }
   set names {}
+  set clocked {}
   foreach port $objects {
     if {[get_full_name $port] ni $clock_pins} {
       lappend names [get_full_name $port]
+    } else {
+      lappend clocked [get_full_name $port]
     }
   }
   lappend drivers "[join [lrange $words 0 end-1]] \[get_ports [list [port_patterns $names]]\]"
+  if {[llength $clocked]} {
+    lappend clock_drivers "[join [lrange $words 0 end-1]] \[get_ports [list [port_patterns $clocked]]\]"
+  }
 }
 set channel [open $::env(VIEWS_DRIVERS) w]
 puts $channel [join $drivers "\n"]
 close $channel
+
+# The clock pins' drivers, for a read-back that times a port as the
+# scan-enable check does, with the project's drivers on every input.
+if {[info exists ::env(VIEWS_CLOCK_DRIVERS)] && $::env(VIEWS_CLOCK_DRIVERS) ne ""} {
+  if {![llength $clock_drivers]} {
+    error "the constraints drive no clock pin"
+  }
+  set channel [open $::env(VIEWS_CLOCK_DRIVERS) w]
+  puts $channel [join $clock_drivers "\n"]
+  close $channel
+}
 puts "wrote $::env(VIEWS_OUT): [llength $trace] commands of constraints/$mode.sdc"
 # Commands that the clock-arrival procedures run while they measure, such as
 # setting a clock propagated that is already so, are not constraints of the mode.

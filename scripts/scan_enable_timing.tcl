@@ -253,7 +253,13 @@ foreach entry $enable_pins {
     set need_pin $pin
     set need_clock $capture
   }
+  if {![info exists need_by_clock($capture)] || $need > [lindex $need_by_clock($capture) 0]} {
+    set need_by_clock($capture) [list $need $pin]
+  }
   lassign $early($pin) after slack capture edge
+  if {![info exists hold_by_clock($capture)] || $slack < [lindex $hold_by_clock($capture) 0]} {
+    set hold_by_clock($capture) [list $slack $pin]
+  }
   if {$after < $earliest} {
     set earliest $after
     set earliest_pin $pin
@@ -367,6 +373,15 @@ say [format "shift period %.3f ns: %d period(s) between the last shift edge and 
   $shift_period $periods [expr {$periods * $shift_period - $need_worst}]]
 say [format "bound %.3f ns: slack %.3f ns" $bound [expr {$bound - $need_worst}]]
 say [format "hold with %s changing at the edge: worst slack %.3f ns at %s" $port_name $hold_worst $hold_pin]
+foreach clock $clocks {
+  set name [get_name $clock]
+  if {[info exists need_by_clock($name)] && [info exists hold_by_clock($name)]} {
+    say [format "clock %s: capture edge needed %.3f ns at %s, hold slack %.3f ns at %s" $name \
+      {*}$need_by_clock($name) {*}$hold_by_clock($name)]
+  } else {
+    say "clock $name: no scan-enable pin"
+  }
+}
 foreach text $failures {
   say "FAIL $text"
 }
