@@ -302,6 +302,53 @@ period (13.33 ns) after the last shift edge would be too early at ss.
 ``scan_en`` may change at the shift edge itself. The check fails if the
 needed edge lies beyond one shift period.
 
+The scan timing models carry this timing as setup and hold arcs of
+``scan_en`` against ``core_clk`` and ``reg_clk``, the clocks of the scan flops
+and clock gates that it enables. They are written from the scan constraints,
+which are the ``shift`` constraints with the case analysis on ``scan_en``
+removed and the same 5.3 ns budget against each clock. A change launched on
+one clock and caught on the other is set false, because the tester changes
+``scan_en`` once, within the budget of the last shift edge of both clocks.
+Every other arc of the scan models equals that of the ``shift`` models. The
+arcs hold no clock uncertainty. Their values at a sharp clock and data edge
+are given below, for a rising and a falling ``scan_en``.
+
+=============================  ===============  ===============
+arc of ``scan_en`` (ns)        ss_100C_1v60     ff_n40C_1v95
+                               rise / fall      rise / fall
+=============================  ===============  ===============
+setup to ``core_clk`` rising   5.845 / 5.709    2.101 / 2.001
+hold to ``core_clk`` rising    2.177 / 2.308    0.855 / 0.848
+setup to ``reg_clk`` rising    6.950 / 7.048    2.479 / 2.350
+hold to ``reg_clk`` rising     -5.097 / -4.902  -1.807 / -1.687
+=============================  ===============  ===============
+
+The read-back times each scan model in a top level as the check times the
+netlist, with a ``sky130_fd_sc_hd__buf_4`` on every input and the 5.3 ns
+budget counted from the check's own reference registers. It must give the
+check's needed capture edge and hold slack of each clock within 20 ps, and
+``make views`` fails when it doesn't or when an arc is missing. The figures
+come from ``make views`` on the final database of the record run.
+
+==========================  ===============  ===============
+``scan_en`` (ns)            ss_100C_1v60     ff_n40C_1v95
+                            check / model    check / model
+==========================  ===============  ===============
+capture edge, ``core_clk``  15.335 / 15.334  9.172 / 9.172
+capture edge, ``reg_clk``   13.080 / 13.078  8.316 / 8.316
+hold slack, ``core_clk``    1.020 / 1.018    0.323 / 0.323
+hold slack, ``reg_clk``     5.075 / 5.074    1.731 / 1.731
+==========================  ===============  ===============
+
+``test_mode`` has no arc in any model. It must be high from before the
+first shift until after capture, because the flops of the reset
+synchronizers are on the chains, and with ``test_mode`` low the clears would
+follow the values shifted into them. While a reset is asserted, both inputs
+of its select are low, so a change of ``test_mode`` then moves no clear and
+needs no timing. Capture with ``test_mode`` high has not been timed as a
+case of its own. Its data paths are those of ``func``, and its clears follow
+the reset pins, which the tester holds high.
+
 Supply
 ------
 
@@ -371,10 +418,14 @@ file                              content
 ``srch_func_ff_n40C_1v95.lib``    timing model of the block in ``func`` mode at ff
 ``srch_shift_ss_100C_1v60.lib``   timing model of the block in ``shift`` mode at ss
 ``srch_shift_ff_n40C_1v95.lib``   timing model of the block in ``shift`` mode at ff
+``srch_scan_ss_100C_1v60.lib``    timing model of ``shift`` with ``scan_en`` arcs, at ss
+``srch_scan_ff_n40C_1v95.lib``    timing model of ``shift`` with ``scan_en`` arcs, at ff
 ``srch_func_ss_100C_1v60.sdc``    standalone constraints of ``func`` at ss
 ``srch_func_ff_n40C_1v95.sdc``    standalone constraints of ``func`` at ff
 ``srch_shift_ss_100C_1v60.sdc``   standalone constraints of ``shift`` at ss
 ``srch_shift_ff_n40C_1v95.sdc``   standalone constraints of ``shift`` at ff
+``srch_scan_ss_100C_1v60.sdc``    constraints of ``shift`` with ``scan_en`` free, at ss
+``srch_scan_ff_n40C_1v95.sdc``    constraints of ``shift`` with ``scan_en`` free, at ff
 ================================  ====================================================
 
 Each standalone constraint file sources nothing. It holds the clocks,
@@ -390,13 +441,12 @@ other port as ``shift`` mode times it, with the 40 ns clocks. To use a
 model, read the cell Liberty of the same corner, clock the block's pins and
 derate the block's cell with the chip's other cells. Hold ``scan_en`` and
 ``test_mode`` at 0 with a ``func`` model and at 1 with a ``shift`` model.
+With a scan model, hold ``test_mode`` at 1 and leave ``scan_en`` free, so
+that its change between shift and capture is timed against both clocks.
 
-The models carry no arc from ``scan_en`` or ``test_mode``, in either mode.
-Both modes hold these pins by case analysis, so no path starts at them and
-the model writer finds nothing to write. A change of ``scan_en`` between
-shift and capture is therefore not timed by the models. The chip times that
-net up to the block's pin, and the block's part is given under Scan (8.5 ns
-at ss, 3.1 ns at ff).
+The ``func`` and ``shift`` models carry no arc from ``scan_en`` or
+``test_mode``, because their constraints hold both pins by case analysis.
+The scan models carry the arcs of ``scan_en`` given under Scan.
 
 For flat timing, read ``srch.v`` with the cells' Liberty of the corner and
 the SRAM Liberty, then the constraint file of the mode and corner, then the

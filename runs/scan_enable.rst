@@ -127,5 +127,7 @@ Not checked
 - Capture is timed in ``func`` with ``test_mode`` at 0. If the tester
   keeps ``test_mode`` high through capture, the reset pins drive the
   clears directly, and that case has not been timed.
-- The timing models have no arc from ``scan_en``, because both modes'
-  constraints, from which they are written, hold it by case analysis.
+- Up to release 1.1 the timing models had no arc from ``scan_en``, because
+  both modes' constraints, from which they are written, hold it by case
+  analysis. Since 1.1.1 a pair of scan models carries its arcs, read back
+  against this check within 20 ps (integration notes, Scan).
