@@ -85,109 +85,104 @@ total over 40 s, because its gate-level and mutant checks repeat the runs many
 times. The twelve cases cover 2.52 million core cycles, of which ``frames``
 takes 1.57 million (62%), so ``frames`` decides most of the total.
 
-We profiled the sign-off command's build of the bench with callgrind on
-``smoke``, whose instruction counts do not depend on the load, and timed every
-run. Reading the cases costs nothing measurable, and the testbench's own
-processes and checks cost a few percent. Two causes stood out:
+The simulator evaluates every trigger of the design in each of its scheduling
+rounds, and it runs several rounds in every time step, at each edge of either
+clock and at each timed wake-up. Every gated clock is a trigger of its own, and
+release 1.1 has 47 clock gates. The RTL is frozen, so the bench keeps its own
+triggers, rounds and time steps few:
 
-- The kit's SRAM model wakes up 1 ns after every rising edge of each of its
-  clocks to make its output unknown, through the simulator's timing scheduler.
-  The nine clocked ports did so in every cycle. With the model described
-  below, ``smoke`` took 1,059 million instructions instead of 1,426 million
-  (26% fewer).
-- The check that ``reg_ack`` is low half a cycle after ``reg_rst_n`` falls was
-  the only process on the falling edge of ``reg_clk``, so the simulator
-  evaluated the design there too. It cost 39 million instructions (4%).
-
-We fixed both:
-
-- ``tb/sram_model.v`` is the project's own model of the macro, and
+- ``tb/sram_model.v`` is the project's model of the macro, and
   ``signoff/srch.toml`` names it as the macro's model, so the bench, coverage,
-  mutant and gate-level checks all use it. It takes its inputs at the rising
-  edge, writes at the falling edge and gives read data 3 ns after the falling
-  edge, as the kit's model does. Its output becomes unknown at the rising edge
-  itself, after every register has sampled it, instead of 1 ns later, so the
-  unknown window starts earlier and ends at the same time.
-  ``make sram_model_check`` compares it with the kit's model on 512 writes
-  and 40,000 cycles of random accesses, at every rising edge and 3.5 ns after
-  every falling edge that follows a read (88,624 values). It fails on a copy
-  of the model with one write-mask bit moved.
-- The ``reg_ack`` check now waits for the falling edges of ``reg_clk`` by
-  time, and only while ``reg_rst_n`` is low, where it can fail. It checks the
-  same edges, and on a copy of the RTL whose handshake levels reset
-  synchronously ``reset_reg`` gives the same 45 failures at the same edges as
-  before. It also fails when ``reg_clk`` is not low at the time it checks,
-  which a copy of the bench with the clock starting high showed. It costs 12
-  million instructions, and ``smoke`` now takes 1,033 million (28% fewer than
-  before).
+  mutant and gate-level checks all use it. One process per macro takes every
+  edge of both port clocks. It takes its inputs at the rising edge and writes
+  at the falling edge, as the kit's model does. Its output becomes unknown at
+  the rising edge itself, after every register has sampled it, instead of 1 ns
+  later. Read data appear at the falling edge instead of 3 ns after it, so that
+  a read cycle needs no time step of its own. Every register that takes a
+  macro output is clocked at a rising edge, where both models give the same
+  data.
+- The check that ``reg_ack`` is low half a cycle after ``reg_rst_n`` falls
+  waits for the falling edges of ``reg_clk`` by time, and only while
+  ``reg_rst_n`` is low. The tasks that pull the pin low start it.
+- No process waits on a falling edge of ``core_clk`` or on an event that only
+  a few runs use. The register host and the per-cycle checks never wait, so the
+  simulator runs them as plain processes rather than coroutines. A fault in
+  them that stops the run ends it at once.
+
+``make sram_model_check`` compares the model with the kit's on 512 writes and
+40,000 cycles of random accesses, at every rising edge and 3.5 ns after every
+falling edge that follows a read (77,770 values). Each port clock is gated by
+its select, except in one cycle of eight, which clocks an idle port or leaves
+a selected one unclocked. The check fails on a copy of the model with one
+write-mask bit moved.
+
+The SRAM model of release 1.1 had a process on each edge of each port clock
+and a timed update for every read, which took the largest share of the bench's
+time. Callgrind counts on the sign-off command's build of the bench, which do
+not depend on the load:
+
+==============================================  ==============  ===============
+bench                                           ``smoke``       ``frames``
+==============================================  ==============  ===============
+release 1.1 (revision ``70f3d78``)              1,340 million   60,606 million
+the new SRAM model                              1,061 million   46,205 million
+the new SRAM model and the bench's processes    976 million     42,617 million
+==============================================  ==============  ===============
+
+With the kit's 3 ns kept as a timed update, the new model took 1,236 million
+instructions on ``smoke``, 16% more, and ``frames`` ran as long as with the
+model of release 1.1. The rest is the simulator's scheduling of the design.
+The edges of ``reg_clk`` are 40% of the time steps, and with ``reg_clk``
+slowed a hundredfold ``smoke`` took 603 million instructions instead of 976
+million, because each time step evaluates every trigger and every clock-gate
+latch, whichever clock moved.
+
+``make bench`` and ``signoff run signoff/srch.toml --only bench -j 4`` were run
+twice for each bench, one bench after the other, on an otherwise idle machine:
+
+======================  ==============  ==============
+run                     1.1 (s)         new (s)
+======================  ==============  ==============
+``smoke``               0.60            0.39
+``sttd``                1.44            0.77
+``regs``                1.09            0.83
+``rewrite``             1.59            1.30
+``window``              2.86            2.06
+``frames``              23.71           14.89
+``strobe``              1.48            0.79
+``reset_core``          1.59            1.06
+``reset_reg``           1.19            0.98
+``reset_both``          0.93            0.70
+``backpressure``        1.11            0.80
+``workload``            1.24            0.93
+total                   38.83           25.48
+total, second pair      35.29           25.84
+sign-off figure         39.28 / 38.65   30.01 / 29.39
+======================  ==============  ==============
+
+The runs are from the first pair of ``make bench``. The machine ran slower
+during these pairs than in the 1.1 record run, whose sign-off figure was
+33.0 s. At the ratio of these pairs (0.76) the two whole runs of release 1.1,
+33.0 and 37.7 s, correspond to about 25 and 29 s, which is below the 30 s
+aimed at but without the margin wanted for whole runs. ``make bench`` uses the
+kit's cell models, and its totals come out about 15% below the sign-off
+command's.
 
 The sign-off command builds the bench with fixed options (``-O1``,
-``--x-assign unique``, ``--x-initial unique``, one thread, four output groups),
-and no key of ``signoff/srch.toml`` changes them. In our own build ``-O2``
-and ``-O3`` gave 3% fewer instructions and ``--x-assign fast`` none. ``make
-bench`` now builds with the sign-off command's options, so its seconds compare
-with the sign-off figure, runs four runs side by side, and rebuilds only when
-the content of a source or an option changes.
+``--x-assign unique``, ``--x-initial unique``, one thread, four output
+groups), and no key of ``signoff/srch.toml`` changes them. ``make bench``
+builds with the same options, runs four runs side by side, and rebuilds only
+when the content of a source or an option changes.
 
-=================  =============  =============
-run                loaded (s)     two idle
-                                  cores (s)
-=================  =============  =============
-``smoke``          0.50 / 0.37    0.55 / 0.36
-``sttd``           1.33 / 0.70    0.88 / 0.78
-``regs``           1.12 / 0.80    1.09 / 0.66
-``rewrite``        1.54 / 1.08    1.53 / 0.71
-``window``         2.26 / 1.61    1.90 / 1.28
-``frames``         22.56 / 16.65  21.60 / 17.03
-``strobe``         1.06 / 0.84    0.91 / 0.80
-``reset_core``     1.38 / 0.95    1.21 / 1.01
-``reset_reg``      0.89 / 0.81    1.04 / 0.75
-``reset_both``     1.00 / 0.58    0.94 / 0.55
-``backpressure``   1.35 / 0.60    1.14 / 0.79
-``workload``       1.08 / 0.95    1.56 / 0.90
-total              36.06 / 25.94  34.34 / 25.60
-=================  =============  =============
-
-Each entry gives the CPU seconds before and after the change (before / after),
-from the sign-off command's build of the bench. "Before" is revision ``72b4e07`` with the kit's
-SRAM model, "after" is this bench with our model and the new ``frames`` case,
-which is 10,000 cycles longer. The two builds ran each case side by side, so
-both saw the same load. In the first column eleven further simulations kept
-the machine busy (load average 2.7 to 9 on 15 cores). In the second the pair
-was pinned to two cores that nothing else used (load average 2). A single
-run varies by up to 20% between repetitions, so the short runs can come out
-either way.
-
-The sign-off command's own figure (``rtl_simulation_s``, ``signoff run
-signoff/srch.toml --only bench -j 4``) was 35.8 s before the change, while six
-layout jobs ran (load average 5), and 24.6 s after it (load average 2), with
-``frames`` at 21.8 s and 15.1 s.
-
-Release 1.1 gates clocks, and every gated clock is a trigger of its own in
-the simulator, which evaluates all triggers in each of its many scheduling
-rounds per cycle. The SRAM gates cost the most, because the locked SRAM
-model's processes then wait on nine clocks of their own instead of
-``core_clk``. ``make bench`` on this machine, whose load varied by up to a
-fifth between these runs:
-
-============================================  ===========  =========
-RTL                                           ``frames``   total
-============================================  ===========  =========
-1.0.1 (revision ``42cc5e4``)                  13.7 s       24.3 s
-1.0.1 with the nine SRAM gates only           18.2 s       30.2 s
-1.1, one gate per bank (60 new gates)         26.9 s       44.8 s
-1.1 as released (21 new gates)                17.1 s       30.6 s
-============================================  ===========  =========
-
-A profile of ``frames`` showed the trigger evaluation at 13% of the time
-with the SRAM gates against 10% without, and the simulator's trigger
-scheduler twice as busy. We therefore gathered the banks of each unit that
-load on related conditions under one gate each. A shared gate for the
-detector's sixteen list entries would have saved another 4.5 s, but it made
-the detector 17% larger in area, and its cluster then overflowed in global
-routing, so the entries keep their own gates. The sign-off command's figure
-of the record run is given under Release 1.1 in the README; it lies above
-the 30 s that the release aimed at.
+Release 1.0.1 replaced the kit's SRAM model, which woke up 1 ns after every
+rising edge of each clock, and took the ``reg_ack`` check off the falling edge
+of ``reg_clk``, which brought the sign-off figure from 35.8 to 24.6 s. Every
+clock gate costs bench time, so release 1.1 gathered the banks of each unit
+that load on related conditions under one gate each. With one gate per bank
+(60 new gates) ``make bench`` took 44.8 s, as released (21 new gates) 30.6 s,
+against 24.3 s for release 1.0.1. A shared gate for the detector's sixteen
+list entries would have saved another 4.5 s, but it made the detector 17%
+larger in area, and its cluster then overflowed in global routing.
 
 Coverage and mutants
 --------------------
@@ -201,77 +196,60 @@ figure                              result             bar
 lines                               832 of 832, 100%   90%
 branches                            350 of 352, 99.4%  90%
 mutants over all modules            28 of 30           26
-mutants in control logic            16 of 20           14
+mutants in control logic            17 of 20           14
 ==================================  =================  =========
 
-The figures are from ``signoff run signoff/srch.toml --only
-bench,coverage,mutants -j 4`` with the clock-gated RTL of release 1.1
-(revision ``2930884``), which moved the draw of mutants. The figures of
-release 1.0.1 (814 of 814 lines, 337 of 339 branches, 27 of 30 and 17 of 20
-mutants) came from ``signoff run signoff/srch.toml --only
-design,bench,coverage,mutants,macros,gatesim -j 4`` on the bench, ``frames``
-case and SRAM model described under Run time, with the RTL of ``34adeb8``. That
-run took 10 min 44 s. Its checks ran side by side, the mutants for 10 min 41 s,
-the gate-level runs for 7 min 8 s and coverage for 2 min 46 s. All 24
-gate-level items passed with our SRAM model, on the synthesized and final
-netlists then in the main build. The earlier figures, 812 lines
-and 336 branches with the same mutant counts, came from the bench of revision
-``842a225``, before ``frames`` reached the frame-wrap arm of the dwell-start
-arithmetic. Two branches are not reached:
+The figures are from ``signoff run signoff/srch.toml --only coverage,mutants
+-j 4`` on the bench described above and the RTL of release 1.1. The draw of
+mutants follows the RTL alone, and the bench of release 1.1 gave the same
+figures except 16 of 20 in control logic. Release 1.0.1 had 814 of 814 lines,
+337 of 339 branches, 27 of 30 and 17 of 20 mutants on the RTL of ``34adeb8``.
+Two branches are not reached:
 
 - the test-mode arm of the reset synchronizer, because the testbench holds
   ``test_mode`` at 0,
-- the word arm of the wait step in the cycle after a symbol start, which can
-  never be taken for the reason given for mutant 2 below.
+- the word arm of the wait step in the cycle after a symbol start. A symbol
+  starts exactly two cycles after the word that completes its chips, because
+  those chips complete 5,000 cycles after the previous symbol's, later than the
+  end of its 4,336 cycles of processing and of the code jumps. Words are at
+  least 18 cycles apart.
 
-The surviving mutants of release 1.1, and why no test within the
-specification catches them (numbers of the 1.1 draw, with those of the 1.0.1
-draw where the mutant is the same):
+The command proved mutants 2 (the sequencer's clock-gate enable stuck true)
+and 95 (the next symbol's address without reset) equivalent and replaced them.
+The survivors, and why no test within the specification catches them:
 
-- 2 (``delta_less[8]`` in the sequencer): ``delta_less`` is used instead of
-  ``delta`` only when a chip word arrives in the cycle in which the dwell-start
-  arithmetic ends, 7 cycles after the dwell is triggered. A dwell is triggered
-  by a strobe word or by a symbol start. A symbol starts exactly two cycles
-  after the word that completes its chips, because those chips complete 5,000
-  cycles after the previous symbol's, later than the end of its 4,336 cycles of
-  processing and of the code jumps. Words are at least 18 cycles apart, so no
-  word meets the end of the arithmetic.
-- 15 (``sbuf0`` write clock inverted): the macro takes the same address and
-  data at the other edge and writes them half a cycle later. Every word is read
-  thousands of cycles after its write, so only a timed simulation could show
-  the change.
 - 21 and 108 (the pair sign *s* stuck at the drain or at the STTD's
-  register, 22 and 108 before): *s* only decides the sign of the antenna-2
-  estimate a2, which E2 squares, so no port or register shows it.
-- 28 (bit 5 of the drain count's decrement inverted): the count then runs
-  32, 63, 30, 61, 28 and so on down to 2, 33 and 0, so it still reaches zero
-  after exactly 32 results and only its zero test is used. The mutant is
-  equivalent at ``LANES`` = 32, and the sign-off command's proof did not
-  settle it.
-- 106 (the dwell trigger stuck true in the load condition of the sequencer's
-  dwell settings): the settings then follow the register file whenever no
-  code is pending, instead of only at a dwell start. Every unit reads them
-  only in the cycle after the trigger, so only ``STATUS`` could show it, where
-  the active code would change as soon as a new code is prepared rather than
-  at the next dwell start. As the mutant survives, no run of the testbench
-  reads ``STATUS`` in that window. A read of ``STATUS`` between the end of a
-  code's preparation and the next dwell start would catch it; the testbench
-  is locked for release 1.1, so this stays open.
-- 107 (``sbuf0`` write select inverted): the write port is then selected in
+  register): *s* only decides the sign of the antenna-2 estimate a2, which E2
+  squares, so no port or register shows it.
+- 28 (bit 5 of the drain count's decrement inverted): the count then runs 32,
+  63, 30, 61, 28 and so on down to 2, 33 and 0, so it still reaches zero after
+  exactly 32 results, and only its zero test is used. The mutant is equivalent
+  at ``LANES`` = 32, and the sign-off command's proof did not settle it.
+- 107 (``sbuf0``'s write select inverted): the write port is then selected in
   every cycle except the one after a word, so each word lands one cycle late
   and is written again with the same address and data until the next word.
   Before the first word after a reset it writes the unreset address and data
   registers, and the pointer overwrites that address before any read. Every
-  word is read thousands of cycles after its write.
+  word is read thousands of cycles after its write, so only the macro's clock
+  pulses and repeated writes change, which no port or register shows.
 - 109 (the bank test in bank 0's scan select stuck true): every scan of bank 1
   then also reads bank 0, whose data is not selected, and would override an
   energy-unit access to bank 0. The only dwell on bank 0 at that time is the
   next one, whose first pair is written more than a symbol after the scan ends,
   also when a strobe restarts it.
 
-Mutant 10 of the same draw (the test-mode select of the register port's reset
-synchronizer inverted, so the port leaves reset two ``reg_clk`` edges early)
-survived until the release checks above and is now caught by ``reset_both``.
+Mutant 106 (the dwell trigger stuck true in the load condition of the
+sequencer's code, so ``ACTIVE_CODE`` takes a new code as soon as it is ready)
+survived release 1.1. ``rewrite`` now reads ``STATUS`` and ``ACTIVE_CODE``
+after each of its four ``CODE`` writes, once the code is ready and long before
+the next dwell start (samples 1,400, 3,300, 5,600 and 7,500). The expected
+values are the reference model's with those reads added to the case, and
+``ACTIVE_CODE`` must still give the code of the dwell that started last. On a
+copy of the RTL with the mutant applied by hand, ``rewrite`` fails at all four
+reads, the third with ``read of 11 (event at sample 5600) returned 00001388,
+expected 00000020``. Mutant 12 (the test-mode select of the register port's
+reset synchronizer inverted, so the port leaves reset two ``reg_clk`` edges
+early) is caught by ``reset_both``.
 
 Own checks
 ----------
@@ -311,7 +289,8 @@ Not checked
   silicon may be seen one edge later, which no simulation here shows.
 - The SRAM model check compares read data only. The unknown windows are not
   compared, because an unknown value is an arbitrary one in two-state
-  simulation. ``make ci`` does not run the check yet.
+  simulation. The model's window ends at the falling edge, 3 ns before the
+  kit's.
 - Processing crosses a frame end inside a dwell only at the in-line strobe of
   ``frames``. At its wrap without strobe a dwell now ends on symbol 147 and the
   next starts on symbol 0, to reach the frame-wrap arm, and a third frame would
