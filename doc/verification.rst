@@ -104,8 +104,9 @@ triggers, rounds and time steps few:
 - The check that ``reg_ack`` is low half a cycle after ``reg_rst_n`` falls
   waits for the falling edges of ``reg_clk`` by time, and only while
   ``reg_rst_n`` is low. The tasks that pull the pin low start it.
-- No process waits on a falling edge of ``core_clk`` or on an event that only
-  a few runs use. The register host and the per-cycle checks never wait, so the
+- Apart from the check of the outputs during a core reset, no process waits
+  on a falling edge of ``core_clk``, and none on an event that only a few
+  runs use. The register host and the per-cycle checks never wait, so the
   simulator runs them as plain processes rather than coroutines. A fault in
   them that stops the run ends it at once.
 
