@@ -9,7 +9,7 @@ srch,exceptions,8
 srch,hold_slack_ns,0.099881
 srch,max_delays_ns,53.333
 srch,period_ns,13.333
-srch,power_mw,62.2837
+srch,power_mw,62.2834
 srch,setup_slack_ns,1.21846
 srch,synth_cells,22943
 srch,timed_endpoints,36788
