@@ -328,7 +328,7 @@ netlist, with a ``sky130_fd_sc_hd__buf_4`` on every input and the 5.3 ns
 budget counted from the check's own reference registers. It must give the
 check's needed capture edge and hold slack of each clock within 20 ps, and
 ``make views`` fails when it doesn't or when an arc is missing. The figures
-come from ``make views`` on the final database of the record run.
+come from ``make views`` in the 1.1.1 record run (revision ``5322fef``).
 
 ==========================  ===============  ===============
 ``scan_en`` (ns)            ss_100C_1v60     ff_n40C_1v95

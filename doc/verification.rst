@@ -161,13 +161,14 @@ total, second pair      35.29           25.84
 sign-off figure         39.28 / 38.65   30.01 / 29.39
 ======================  ==============  ==============
 
-The runs are from the first pair of ``make bench``. The machine ran slower
-during these pairs than in the 1.1 record run, whose sign-off figure was
-33.0 s. At the ratio of these pairs (0.76) the two whole runs of release 1.1,
-33.0 and 37.7 s, correspond to about 25 and 29 s, which is below the 30 s
-aimed at but without the margin wanted for whole runs. ``make bench`` uses the
+The runs are from the first pair of ``make bench``. ``make bench`` uses the
 kit's cell models, and its totals come out about 15% below the sign-off
-command's.
+command's. The machine's speed varies over the day: with nothing else
+running, ``signoff run --only bench -j 4`` read 38.7 s for the bench of
+release 1.1 and 27.8 s for this one, one after the other, and 30.6 s for this
+one with ``-j 8``. In the whole sign-off runs of release 1.1.1 the twelve runs
+took 20.0 s (record run, ``frames`` 11.7 s) and 26.9 s (release run), against
+33.0 and 37.7 s in those of release 1.1.
 
 The sign-off command builds the bench with fixed options (``-O1``,
 ``--x-assign unique``, ``--x-initial unique``, one thread, four output
