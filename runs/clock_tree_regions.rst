@@ -3,12 +3,13 @@ Clock tree after the unit regions
 
 The first clock tree was built on the placed database with the unit regions
 still in it. It came out with 5.2 ns of skew and the block missed setup by
-2.8 ns at ss_100C_1v60:
+2.8 ns at ss_100C_1v60. The tree builder gave latencies of 5.29 to 10.50 ns,
+a largest slew of 1.36 ns at a register and 776 mm of clock wire, and found
+too few places for its cells between the taps, blocks, supply wiring and
+tracks. The stage's report:
 
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 5292.0 - 10504.0 ps, skew 5212.0 ps, largest slew at a register 1359.0 ps, wire 776412 um
-   [INFO CTS-0931] Taps, blocks, supply wiring or tracks leave too few places for these cells; ...
    cts: slow setup -2.814 ns tns -439.788 ns hold 0.317 ns
 
 The latest registers were the gated detector entries and the report copies at
@@ -31,7 +32,7 @@ The list of clkbuf cells for the tree was also dropped. With clkbuf_4 and
 clkbuf_8 alone the latency rose to 7.9 to 8.2 ns, against 3.6 to 3.7 ns with
 the buffers and inverters of the approved list. The probe buffers, whose
 output lies on met5, went onto the flow's own don't-use list after global
-routing refused a tree leaf of that kind (GRT-0029).
+routing refused a tree leaf of that kind.
 
 ============================  ==============  ===============
 figure at ss_100C_1v60        regions kept    regions dropped

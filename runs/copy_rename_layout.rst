@@ -32,7 +32,7 @@ cells reach the band. Padding the energy cells as well spread them into the
 north channel over ``prev`` and gave 32 edges, so it was dropped.
 
 The router reported every remaining edge as over its adjusted capacity with
-free tracks beside it (GRT-9010), and detailed routing of this block takes
+free tracks beside it, and detailed routing of this block takes
 about 10 s with no violation, so met1 and met2 now keep back a fifth of their
 tracks, the platform's usual share, instead of 35% and 30%. The congestion
 check of the stage also counted edges whose usage only equals their

@@ -9,7 +9,6 @@ overflow on 535 gcell edges, nearly all on met2 and all between x = 3600 and
 
    met2            532251         96692           18.17%             0 /  4 / 445
    Total          1927612        289853           15.04%             2 /  5 / 580
-   [INFO GRT-9011] Tightest area (3753.6, 786.6) (3781.2, 814.2) um: 104% of what detailed routing can fill
 
 The rest of the die used 15% of its tracks. The congested gcells carry the
 detector and report nets, whose cells had gathered into a tight cluster in

@@ -16,7 +16,6 @@ passed.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  bench        16 of 16 items passed, 57 s
    PASS  slack        45 of 45 items passed, 389 s
    PASS  power        4 of 4 items passed, 461 s
@@ -40,8 +39,8 @@ After the run the flow's final stage read every worst setup and hold within
 19.5 ps (``0 differences from sign-off``), and ``make power`` 27.287 mW
 against sign-off's timer part of 27.284 mW.
 
-The clone stood where ``../shared`` is not beside it, so its lock check had
-nothing to compare. From a clone of the same revision beside the lock folder,
+The clone had no lock folder beside it, so its lock check had nothing to
+compare and was not applicable. From a clone of the same revision beside the lock folder,
 ``signoff lock`` printed ``LOCK PASS`` (0 of 40 locked files missing or
 changed, 0 pending rows off the locked list), and ``signoff run
 signoff/srch.toml --only lock`` passed 3 of 3 items.

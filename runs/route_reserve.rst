@@ -13,21 +13,14 @@ The final route of release 1.1
 
 The global-route logs of the record run (clean clone of ``7390e1f``), the
 release run (clean clone of ``4fc4aac``) and a rebuild at ``70f3d78`` were
-read. All three give the same route. The router's iterations end with no
-gcell edge over the adjusted capacity, and its final table is zero on every
-layer:
+read. All three give the same route. The router's sixth extra iteration
+still left one track over on one gcell edge, and its seventh removed it.
+Its final congestion table is zero on every layer, with 9.6%, 11.9%, 16.1%
+and 6.2% of the met1 to met4 resources used (the table is quoted in
+``tools/README.rst``). The stage's own reading:
 
 .. code-block:: text
 
-   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-   [INFO GRT-0102] Start extra iteration 7/50
-   [INFO GRT-0096] Final congestion report:
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   met1            827149         79291            9.59%             0 /  0 /  0
-   met2            795205         94841           11.93%             0 /  0 /  0
-   met3            611330         98354           16.09%             0 /  0 /  0
-   met4            424388         26120            6.15%             0 /  0 /  0
-   Total          2658072        298606           11.23%             0 /  0 /  0
    global_route: 0 gcells over capacity, 0 gcell edges at capacity
 
 The router writes its congestion report only where a gcell edge reaches its
@@ -36,10 +29,10 @@ allowance. The first route before repair also ended clean.
 
 The tightest place that the router names is the square (1338.6, 897.0) to
 (1366.2, 924.6) um, 24 to 52 um west of prev's west edge and 30 um above its
-south edge, in front of prev's port-0 pins, at 116% of what detailed routing
-can fill. Only 0.1% of the die lies above 100%. The routed wires in that
-square belong to 111 to 120 nets on li1, met1 and met2, 59 on met3 and 50 on
-met4. They are local nets of the code generator, the sequencer and the
+south edge, in front of prev's port-0 pins, where the router estimates 116%
+of the detailed-routing capacity. Only 0.1% of the die lies above 100%. The
+routed wires in that square belong to 111 to 120 nets on li1, met1 and met2,
+59 on met3 and 50 on met4. They are local nets of the code generator, the sequencer and the
 register file, their repair buffers and five clock-tree nets. One SRAM gate
 net crosses it, prev's gated port-0 clock on met3 into ``clk0`` at
 (1390.35, 909.37) um. No met4 strap column crosses it (the nearest stand at
