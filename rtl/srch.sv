@@ -69,6 +69,8 @@ module srch #(
   logic [23:0] word_data;
   logic        word_frame;
   logic        word_misphase;
+  logic        lost_frame;
+  logic        lost_misphase;
 
   srch_input u_input (
     .clk           (core_clk),
@@ -85,7 +87,9 @@ module srch #(
     .word_valid    (word_valid),
     .word_data     (word_data),
     .word_frame    (word_frame),
-    .word_misphase (word_misphase)
+    .word_misphase (word_misphase),
+    .lost_frame    (lost_frame),
+    .lost_misphase (lost_misphase)
   );
 
   srch_forward u_forward (
@@ -194,6 +198,8 @@ module srch #(
     .word_valid       (word_valid),
     .word_frame       (word_frame),
     .word_misphase    (word_misphase),
+    .lost_frame       (lost_frame),
+    .lost_misphase    (lost_misphase),
     .write_pointer    (write_pointer),
     .cfg_window       (cfg_window),
     .cfg_dwell        (cfg_dwell),

@@ -20,7 +20,11 @@ module srch_input (
   output logic        word_valid,
   output logic [23:0] word_data,
   output logic        word_frame,
-  output logic        word_misphase
+  output logic        word_misphase,
+
+  // A strobe whose half word the next strobe discarded
+  output logic        lost_frame,
+  output logic        lost_misphase
 );
 
   logic        strobe;
@@ -47,7 +51,9 @@ module srch_input (
 
   // PAIRING
   // The strobe's sample always opens a word, so a pending half word is
-  // dropped and the word is marked as misphased.
+  // dropped and the word is marked as misphased. A dropped half word that
+  // carried a strobe is passed on as lost_frame, so that its strobe still
+  // aligns or realigns.
   assign strobe = in_valid && in_frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,8 +64,11 @@ module srch_input (
       word_valid    <= 1'b0;
       word_frame    <= 1'b0;
       word_misphase <= 1'b0;
+      lost_frame    <= 1'b0;
+      lost_misphase <= 1'b0;
     end else begin
       word_valid <= 1'b0;
+      lost_frame <= 1'b0;
       if (in_valid) begin
         if (half_pending && !strobe) begin
           half_pending  <= 1'b0;
@@ -70,6 +79,8 @@ module srch_input (
           half_pending  <= 1'b1;
           half_frame    <= strobe;
           half_misphase <= strobe && half_pending;
+          lost_frame    <= strobe && half_pending && half_frame;
+          lost_misphase <= half_misphase;
         end
       end
     end

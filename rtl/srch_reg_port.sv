@@ -26,7 +26,14 @@ module srch_reg_port (
   logic complete;
 
   // ACKNOWLEDGE CROSSING
-  srch_sync u_acknowledge_sync (
+  // Not reset: a reset of this domain alone must not make a high acknowledge
+  // look low. The synchronizer keeps sampling through the reset, so from the
+  // first edge at which a request can be taken it shows the core's level, and
+  // a request waits until the core has dropped the acknowledge of an access
+  // taken before the reset, however long its clock is stopped.
+  srch_sync #(
+    .RESET (1'b0)
+  ) u_acknowledge_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (acknowledge),

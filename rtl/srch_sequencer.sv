@@ -10,6 +10,8 @@ module srch_sequencer #(
   input  logic        word_valid,
   input  logic        word_frame,
   input  logic        word_misphase,
+  input  logic        lost_frame,      // a strobe whose half word was discarded
+  input  logic        lost_misphase,
   input  logic [9:0]  write_pointer,
 
   // Settings
@@ -74,12 +76,17 @@ module srch_sequencer #(
   logic        strobe;
   logic        in_line;
   logic        restart_dwell;
+  logic        lost_realign;
   logic [15:0] frame_count;   // frame position of the last word
   logic        frame_last;    // frame_count is 38,399
 
   assign strobe        = word_valid && word_frame;
   assign in_line       = st_aligned && frame_last && !word_misphase;
   assign restart_dwell = strobe && !in_line;
+  // A strobe whose word never completes aligns or realigns all the same. The
+  // strobe that discarded its half word restarts the dwell when its own word
+  // completes (or is itself lost).
+  assign lost_realign  = lost_frame && !(st_aligned && frame_last && !lost_misphase);
 
   // DWELL CLOCK
   // The frame count, the dwell-start arithmetic, the next symbol, the dwell
@@ -114,7 +121,7 @@ module srch_sequencer #(
     if (!rst_n) begin
       st_aligned  <= 1'b0;
       st_realigns <= '0;
-    end else if (restart_dwell) begin
+    end else if (restart_dwell || lost_realign) begin
       st_aligned <= 1'b1;
       if (st_aligned && st_realigns != 16'hffff) begin
         st_realigns <= st_realigns + 16'd1;
@@ -431,7 +438,7 @@ module srch_sequencer #(
   end
 
   // SYMBOL CYCLES
-  assign dwell_enable = word_valid || dwell_trigger || calc_stage != 3'd0 || advance
+  assign dwell_enable = word_valid || lost_frame || dwell_trigger || calc_stage != 3'd0 || advance
                         || (rd_valid && lane_last && read_group == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin

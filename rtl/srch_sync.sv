@@ -1,6 +1,9 @@
-// Two-flop synchronizer for level signals.
+// Two-flop synchronizer for level signals. With RESET = 0 the flops have no
+// reset and keep sampling while the receiving domain is in reset, so the
+// output shows the input's level as soon as the reset is released.
 module srch_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit RESET = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,11 +13,18 @@ module srch_sync #(
 
   logic [WIDTH-1:0] meta;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta <= '0;
-      q    <= '0;
-    end else begin
+  if (RESET) begin : g_reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        meta <= '0;
+        q    <= '0;
+      end else begin
+        meta <= d;
+        q    <= meta;
+      end
+    end
+  end else begin : g_free
+    always_ff @(posedge clk) begin
       meta <= d;
       q    <= meta;
     end
