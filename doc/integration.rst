@@ -359,8 +359,8 @@ x = 3,954.62 um. ``VGND`` straps are centred at y = 24.48 + 27.2 k um and
 the block's met4 straps and met1 rails and the SRAMs' ``vccd1`` and
 ``vssd1`` stripes, which the met5 straps join. None of those is a pin.
 
-The chip must join every strap at its west end, its east end or both, on
-met5 and at the strap's own y. Sign-off fed both ends of every strap. With
+The chip must join every strap at both its west and its east end, on met5
+and at the strap's own y. Sign-off fed both ends of every strap. With
 5 mW assumed for each active SRAM, the record sign-off run of release 1.1
 (revision ``7390e1f``) read a static drop of 0.311% on ``VGND`` and 0.308% on
 ``VPWR`` (5.61 mV, worst at ``prev``) against the 3% limit. The same run

@@ -48,9 +48,10 @@ Samples and forwarding
 ----------------------
 
 Samples arrive at two per chip (7.68 Msps, one every 9.77 core cycles on
-average, never closer than 9 cycles). ``smp_valid`` is high for one cycle per
-sample, and ``smp_frame`` is read only together with it. A sample presented in core cycle *n* appears on the
-``fwd_*`` outputs in cycle *n* + 4, with its valid and frame flags, whatever
+average, never closer than 9 cycles). Any spacing of 9 cycles or more is
+allowed, for any length of time, pauses included. ``smp_valid`` is high for
+one cycle per sample, and ``smp_frame`` is read only together with it. A
+sample presented in core cycle *n* appears on the ``fwd_*`` outputs in cycle *n* + 4, with its valid and frame flags, whatever
 the searcher is doing. Forwarding never stalls and drops no sample. While the
 core is in reset ``fwd_valid`` and ``fwd_frame`` are low.
 
@@ -73,9 +74,10 @@ since its reset.
   frame start) and no half word was discarded. It changes nothing.
 - Any other strobe (early, late, or on the second sample of a chip) realigns the
   frame count to that sample, ends the running dwell without a report,
-  increments ``REALIGNS`` and starts a new dwell. The running dwell is the one
-  started last. A symbol whose processing has begun is finished, so a dwell
-  whose last symbol had begun is still scanned and reported.
+  increments ``REALIGNS`` and starts a new dwell when the strobe's chip word is
+  complete. The running dwell is the one started last. A symbol whose
+  processing has begun is finished, so a dwell whose last symbol had begun is
+  still scanned and reported.
 - With no further strobe the frame count wraps by itself every 38,400 chips.
 
 Search
@@ -129,9 +131,11 @@ Dwell scheduling
   behind the samples, and a smaller window start never reads chips that the
   sample buffer has already overwritten. A larger one skips ahead.
 - A symbol is processed once chip *A* + 8L + 255 has been written, one chip
-  after the last that any of its hypotheses needs. It takes ``SYMBOL_CYCLES`` core cycles (16
-  lane groups), under 4,500 at L = 32, so the searcher keeps up with the 5,000
-  cycles of a symbol and catches up after a change of window.
+  after the last that any of its hypotheses needs. Processing begins within 8
+  core cycles of the edge that takes the sample that completes that chip. It
+  takes ``SYMBOL_CYCLES`` core cycles (16 lane groups), under 4,500 at
+  L = 32, so the searcher keeps up with the 5,000 cycles of a symbol and
+  catches up after a change of window.
 - Code numbers are 0 to 8,191. After a write to ``CODE`` the block prepares the
   new code's start state, which takes between code number and code
   number + 16 core cycles, and
@@ -187,6 +191,10 @@ word     bits     content
 4 + 3i   31:0     E2 of path i
 =======  =======  ==========================================================
 
+The first word of a dwell's report, unless the report is dropped, is on
+``rpt_data`` at most ``SYMBOL_CYCLES`` + 20L + 48 core cycles after the edge
+that takes the sample completing chip *A* + 8L + 255 of its last symbol.
+
 A word is transferred at a rising edge of ``core_clk`` at which ``rpt_valid``
 and ``rpt_ready`` are both high. Once ``rpt_valid`` is high it and
 ``rpt_data`` stay unchanged until the transfer. The words of one report follow
@@ -198,7 +206,10 @@ Register port
 The register port is a four-phase handshake on ``reg_clk``.
 
 1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a write,
-   ``reg_wdata``, and holds them until step 3.
+   ``reg_wdata``, and holds them until step 3. The host may instead lower
+   ``reg_req`` after the first rising edge of ``reg_clk`` at which it is high,
+   outside the release of a register-port reset (see release timing). The
+   access is still performed, and ``reg_ack`` rises and falls.
 2. The block performs the access in the core and raises ``reg_ack``. For a read
    ``reg_rdata`` is valid while ``reg_ack`` is high. For a write its value is
    not defined.
