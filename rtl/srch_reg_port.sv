@@ -24,6 +24,8 @@ module srch_reg_port (
   logic acknowledge_seen;
   logic take;
   logic complete;
+  logic take_recent;
+  logic acknowledge_low;   // low seen in a sample taken since the request rose
 
   // ACKNOWLEDGE CROSSING
   // Not reset: a reset of this domain alone must not make a high acknowledge
@@ -42,18 +44,30 @@ module srch_reg_port (
 
   // A new request waits until the core has dropped the previous acknowledge,
   // and until one cycle after reset so that the held fields never change
-  // under an access that the core may still be taking.
+  // under an access that the core may still be taking. An access completes
+  // only on an acknowledge that was low at or after the edge that raised the
+  // request. After a reset of this domain alone, the core may still perform
+  // a request from before the reset, once its clock runs, and the acknowledge
+  // of that access must not complete the new one.
   assign take     = ready && reg_req && !request && !reg_ack && !acknowledge_seen;
-  assign complete = request && acknowledge_seen && !reg_ack;
+  assign complete = request && acknowledge_seen && acknowledge_low && !reg_ack;
 
   // HANDSHAKE LEVELS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready   <= 1'b0;
-      request <= 1'b0;
-      reg_ack <= 1'b0;
+      ready           <= 1'b0;
+      request         <= 1'b0;
+      reg_ack         <= 1'b0;
+      take_recent     <= 1'b0;
+      acknowledge_low <= 1'b0;
     end else begin
-      ready <= 1'b1;
+      ready       <= 1'b1;
+      take_recent <= take;
+      if (take) begin
+        acknowledge_low <= 1'b0;
+      end else if (request && !take_recent && !acknowledge_seen) begin
+        acknowledge_low <= 1'b1;
+      end
       if (take) begin
         request <= 1'b1;
       end else if (reg_ack && !reg_req) begin
