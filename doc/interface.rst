@@ -78,6 +78,12 @@ since its reset.
   complete. The running dwell is the one started last. A symbol whose
   processing has begun is finished, so a dwell whose last symbol had begun is
   still scanned and reported.
+- A strobe whose half word the next strobe discards still aligns the block or
+  increments ``REALIGNS`` as above, but its word never completes, so the
+  dwell starts with the later strobe's word. With ``smp_frame`` high on every
+  sample, every strobe counts.
+- ``STATUS.aligned`` and ``REALIGNS`` show a strobe within 4 core cycles of
+  the edge that takes the next sample.
 - With no further strobe the frame count wraps by itself every 38,400 chips.
 
 Search
@@ -218,7 +224,9 @@ The register port is a four-phase handshake on ``reg_clk``.
    sees ``reg_ack`` low.
 
 With both clocks running, ``reg_ack`` rises within 16 ``reg_clk`` cycles of
-``reg_req`` and falls within 16 of its fall.
+``reg_req`` and falls within 16 of its fall. Either clock may stop between
+edges. An access then completes once both clocks run, and these bounds count
+from then. ``reg_ack`` rises only after the core has performed the access.
 
 Registers
 ~~~~~~~~~
@@ -300,10 +308,15 @@ reset           clock         edge  first input taken
   idle state lasts one edge past the synchronized release. A request that is
   high only within those edges has no effect and gets no ``reg_ack``.
 - From edge 4 on, a request is taken at the first edge at which ``reg_req`` is
-  high, with the address, write flag and data present at that edge. A request
-  taken at an edge is performed even if ``reg_req`` falls right after that
-  edge. ``reg_ack`` then rises within 16 ``reg_clk`` cycles of that edge and
-  falls within 16 cycles of its rise.
+  high and the core has dropped the acknowledge of any access taken before the
+  reset, with the address, write flag and data present at that edge. With both
+  clocks running the core has dropped it by edge 4, because it does so within
+  3 ``core_clk`` cycles of the reset's assertion. With ``core_clk`` stopped the
+  request waits until ``core_clk`` runs again, and a request that falls before
+  it is taken has no effect and gets no ``reg_ack``.
+- A request taken at an edge is performed even if ``reg_req`` falls right after
+  that edge. ``reg_ack`` then rises within 16 ``reg_clk`` cycles of that edge
+  and falls within 16 cycles of its rise.
 - When both resets are released together, each domain counts its own edges. A
   request taken at edge 4 of ``reg_clk`` is performed once the core is out of
   reset.
