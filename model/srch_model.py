@@ -346,7 +346,9 @@ class Searcher:
                 realigns = min(realigns + 1, 0xFFFF)
                 changes[REALIGNS].append((at, realigns))
             aligned_frame = chip
-            segments.append((chip, at))
+            # A strobe whose half word the next strobe discards starts no dwell.
+            if not strobe["discarded"]:
+                segments.append((chip, at))
 
         dwells = []
         previous_end = (-math.inf, -math.inf)
@@ -433,7 +435,10 @@ class Searcher:
         for n in range(max(start, 0), end):
             i, q, frame = self.unpacked[n]
             if frame:
-                strobes.append({"chip": len(words), "sample": n, "misphase": half is not None})
+                if half is not None and strobes and strobes[-1]["sample"] == n - 1:
+                    strobes[-1]["discarded"] = True
+                strobes.append({"chip": len(words), "sample": n, "misphase": half is not None,
+                                "discarded": False})
                 half = (i, q)
             elif half is None:
                 half = (i, q)
