@@ -36,13 +36,14 @@ run               content
                   without strobe, a dwell whose first symbol lies past the frame
                   end, and a late strobe
 ``strobe``        an early strobe, a strobe on the second sample of a chip, no
-                  strobe after a core reset
+                  strobe after a core reset, then strobes on consecutive samples
 ``reset_core``    core reset alone in mid-traffic and in mid-report, at 6 cycles,
                   with accesses and samples right after the release, and a strobe
                   at edge 2 and at edge 3 after a release
 ``reset_reg``     ``reg_rst_n`` alone for 4 cycles in every cycle of a write and a
                   read, each followed by an access in the first cycle after release,
-                  and a one-cycle request at edge 3 and at edge 4 after a release
+                  a one-cycle request at edge 3 and at edge 4 after a release, then
+                  ``reg_rst_n`` with ``core_clk`` stopped or slowed
 ``reset_both``    both resets at their minimum length from a random start state,
                   and a released pair with a strobe and a request one edge before
                   the first that takes them, then at that edge
@@ -62,6 +63,45 @@ land. During case traffic every sample taken from edge 3 after a core release
 must be forwarded. The checks were seen to fail on three edited copies of the
 RTL, one with both reset synchronizers bypassed, one with only the register
 port's bypassed and one with a third synchronizer stage.
+
+Two runs end with a directed tail after their case. In ``strobe`` the core is
+reset, and the bench then drives its own samples 9 or 10 cycles apart. Strobes
+come on consecutive samples: a pair as the first strobes after the reset,
+pairs whose first strobe is on the first, the second and again the first
+sample of a chip, three in a row, and a stuck line of 12. Every strobe must
+count, so ``REALIGNS`` reads 1 after the first pair and 3, 5, 7, 10 and 22
+after the later groups. Each group ends with a sample that completes the last
+strobe's word, and each read starts at least 4 core cycles after the edge that
+takes that sample. ``STATUS.aligned`` must be 1 once the second strobe of the
+first pair has been taken. With the stuck line paused after its sixth strobe,
+``REALIGNS`` must have risen by 5 or 6.
+
+In the ``reset_reg`` tail a ``THRESHOLD`` write is acknowledged, and
+``core_clk`` is held low from the edge at which the host sees ``reg_ack``. The
+host lowers ``reg_req`` at once and holds ``reg_rst_n`` low for 4 cycles. The
+next access is present from edge 1 after the release, and ``reg_ack`` must
+stay low for the 24 edges during which ``core_clk`` stays stopped. Once it
+runs, the access must complete. A write must land, and a read must return the
+value of the write before the reset. The same sequence runs with ``core_clk``
+slowed instead of stopped, at 50 ns for a write and at 80 ns for a read. At
+50 ns the core can drop the earlier acknowledge before the port looks at it,
+and a read then passes on the RTL of release 1.1.1 at some ``reg_clk`` phases.
+The host's ``reg_ack`` bounds count only while ``core_clk`` runs at its own
+period.
+
+Both tails were seen to fail on the RTL of release 1.1.1 and to pass on the
+current RTL, at each run's own ``reg_clk`` phase and at 15 others from 0.35 to
+12.95 ns (``+reg_phase_ns``). On the RTL of release 1.1.1 ``strobe`` fails
+with 8 lines, among them ``strobe tail: strobes on the first two samples
+after a core reset: register 12 reads 00000000, expected 00000001 under mask
+ffffffff``. ``reset_reg`` fails with 5 lines, among them ``core_clk stopped:
+write after a register-port reset acknowledged at edge 5``, ``core_clk
+stopped: after a register-port reset: register 03 reads 22222222, expected
+33333333 under mask ffffffff`` and ``core_clk at 80 ns: read after a
+register-port reset returned 66666666, expected 77777777``. The slowed write
+passes on that RTL, because the core still sees the new request and performs
+it. Callgrind counts of the ``make bench`` build, with and without the tails,
+rise by 1.1% for ``strobe`` and by 0.6% for ``reset_reg``.
 
 In ``frames`` processing crosses the first frame end inside a dwell, with the
 in-line strobe. Before the second frame end a dwell of 5 pairs at window 511
@@ -293,6 +333,14 @@ Not checked
   compared, because an unknown value is an arbitrary one in two-state
   simulation. The model's window ends at the falling edge, 3 ns before the
   kit's.
+- No strobe follows an in-line strobe on the next sample, and no strobe
+  discards the half word of an in-line one. The next frame wrap after the
+  ``strobe`` case is 38,400 chips away, about 750,000 cycles, which would add
+  more than the run's whole time.
+- The 4-cycle bound on a strobe's effect is checked through register reads.
+  A read samples the registers only after its request has crossed into the
+  core, several core cycles after the request rises, so an effect that comes
+  a few cycles late still passes.
 - Processing crosses a frame end inside a dwell only at the in-line strobe of
   ``frames``. At its wrap without strobe a dwell now ends on symbol 147 and the
   next starts on symbol 0, to reach the frame-wrap arm, and a third frame would
