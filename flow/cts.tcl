@@ -196,6 +196,11 @@ foreach entry $tree_nets {
     break
   }
 }
+set tree_points [dict create]
+foreach tree $tree_nets {
+  dict set tree_points [[lindex $tree 0] getName] [lindex $tree 1]
+}
+
 set far_pins {}
 set choices {}
 foreach entry $sram_gates {
@@ -226,7 +231,8 @@ foreach entry $sram_gates {
   }
   set candidates [concat [lsort -real -index 5 $candidates] [lsort -real -index 5 $others]]
   lassign [lindex $candidates 0] parent arrival distance point_x point_y
-  lappend choices [list $gate $clock_pin $macro_pin $arrival $parent]
+  lappend choices [list $gate $clock_pin $macro_pin $arrival $parent $far [lindex [gate_location $macro_pin] 0] \
+    [lindex [gate_location $macro_pin] 1]]
   if {$far} {
     lassign [$macro_pin getAvgXY] found pin_x pin_y
     for {set index $::env(SRAM_FAR_BUFFERS)} {$index >= 1} {incr index -1} {
@@ -281,9 +287,9 @@ detailed_placement
 # registers' mean tries the other candidate nets in turn and keeps the best.
 # The nets are tried in the order of the offset that their arrival predicts,
 # among those within eight times SRAM_GATE_TREE_REACH of the gate, and a net
-# whose slew then exceeds SRAM_GATE_SLEW_NS at any of its pins is passed
-# over: joined to far leaf nets, the gates gave 15 tree pins a slew of up to
-# 0.57 ns at ss.
+# whose slew then exceeds SRAM_GATE_SLEW_NS at any of its pins, or at the
+# gate's own output, is passed over: joined to far leaf nets, the gates gave
+# 15 tree pins a slew of up to 0.57 ns at ss.
 proc net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -295,14 +301,50 @@ proc net_slew {net} {
   return $worst
 }
 
+# A far pin's candidate net is tried with the pin's gate at that net and its
+# buffers spread evenly from there to the pin. With the gate and buffers left
+# at the first net, the wire back to a candidate up to 300 um away gave every
+# candidate of sbuf1's write clock a slew above the limit, and the pin stayed
+# 0.47 ns late at ss.
+proc place_far_chain {gate macro_pin x y} {
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set name [string map {. _} "[[$macro_pin getInst] getName]_[[$macro_pin getMTerm] getName]"]
+  set buffers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clkbuf_sram_${name}_(\\d)" [$inst getName] -> index]} {
+      dict set buffers $index $inst
+    }
+  }
+  for {set index 1} {$index <= $::env(SRAM_FAR_BUFFERS)} {incr index} {
+    set share [expr {double($index) / ($::env(SRAM_FAR_BUFFERS) + 1)}]
+    if {![dict exists $buffers $index]} {
+      error "no buffer $index for $name"
+    }
+    set buffer [dict get $buffers $index]
+    $buffer setLocation [expr {round($x + ($pin_x - $x) * $share)}] [expr {round($y + ($pin_y - $y) * $share)}]
+  }
+}
+
+proc gate_output {gate} {
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$gate getName] has no output"
+}
+
 estimate_parasitics -placement
+set moved 0
 foreach choice $choices {
-  lassign $choice gate clock_pin macro_pin first_arrival
+  lassign $choice gate clock_pin macro_pin first_arrival first_net far home_x home_y
   set pin [get_pins "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
   set best_net [$clock_pin getNet]
+  set best_location [$gate getLocation]
   set best_offset [expr {[get_property $pin arrival_max_rise] - $mean}]
   set first_offset $best_offset
-  set first_slew [net_slew $best_net]
+  set first_slew [expr {max([net_slew $best_net], [net_slew [gate_output $gate]])}]
   if {$first_slew > $::env(SRAM_GATE_SLEW_NS)} {
     set best_offset 1e9
   }
@@ -324,27 +366,41 @@ foreach choice $choices {
       if {$net eq $best_net} {
         continue
       }
+      if {$far} {
+        lassign [nearest_point [dict get $tree_points [$net getName]] $home_x $home_y] distance x y
+        place_far_chain $gate $macro_pin $x $y
+      }
       $clock_pin disconnect
       $clock_pin connect $net
       estimate_parasitics -placement
       set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-      set slew [net_slew $net]
-      puts [format "cts:   %s on %s: %+.3f ns, slew %.3f ns" [get_full_name $pin] [$net getName] $offset $slew]
+      set slew [expr {max([net_slew $net], [net_slew [gate_output $gate]])}]
+      lassign [$gate getLocation] x y
+      puts [format "cts:   %s on %s: %+.3f ns, slew %.3f ns, gate at (%.1f, %.1f)" [get_full_name $pin] \
+        [$net getName] $offset $slew [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       if {$slew <= $::env(SRAM_GATE_SLEW_NS) && abs($offset) < abs($best_offset)} {
         set best_net $net
         set best_offset $offset
+        set best_location [$gate getLocation]
       }
     }
+    if {$far} {
+      place_far_chain $gate $macro_pin {*}$best_location
+    }
     if {$best_offset == 1e9} {
-      set best_net [lindex $choice 4]
+      set best_net $first_net
       set best_offset $first_offset
     }
     $clock_pin disconnect
     $clock_pin connect $best_net
     estimate_parasitics -placement
+    set moved 1
   }
   puts [format "cts: %s %+.3f ns from the mean on %s (first choice %+.3f ns, slew %.3f ns)" \
     [get_full_name $pin] $best_offset [$best_net getName] $first_offset $first_slew]
+}
+if {$moved} {
+  detailed_placement
 }
 
 # PROPAGATED CLOCKS
