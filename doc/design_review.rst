@@ -85,9 +85,12 @@ named by its ``+test`` value.
      - ``reg_rst_n`` alone during a write let the core act on cleared request
        fields, which could write a threshold into another register.
      - medium
-     - Only the request and acknowledge levels reset. Held address and data
-       and the read-data register have none. Each reset lasts 4 ``reg_clk``
-       cycles at least.
+     - Only the request level and the core's acknowledge reset. Held address
+       and data, the read-data register and the port's acknowledge
+       synchronizer have none, so after a port reset a request waits for the
+       core to drop the acknowledge of an earlier access. An access completes
+       only on an acknowledge seen low after its request rose. Each reset
+       lasts 4 ``reg_clk`` cycles at least.
      - runs ``reset_reg``, ``reset_core`` and ``reset_both``
    * - S1
      - A report stalled by ``rpt_ready`` until its bank is reused took the new
