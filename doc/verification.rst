@@ -89,19 +89,52 @@ and a read then passes on the RTL of release 1.1.1 at some ``reg_clk`` phases.
 The host's ``reg_ack`` bounds count only while ``core_clk`` runs at its own
 period.
 
+The tail ends with nine variants across a write that the port has taken and
+not acknowledged. ``core_clk`` stops right after its first, second or third
+rising edge after the ``reg_clk`` edge that takes the write, so the core holds
+the request in its first synchronizer flop, has it synchronized, or has
+performed it. The host lowers ``reg_req``, resets the port for 4 cycles and
+presents a read of ``THRESHOLD`` from edge 1, and ``core_clk`` runs again right
+after edge 2, 3 or 4. The read must be acknowledged once, and not before the
+third ``core_clk`` edge after edge 4, or the first if ``core_clk`` had fewer
+than two edges between its restart and edge 4. ``THRESHOLD`` must then hold the
+new value, or the old one unless the write was performed before the stop, and
+the read must have returned that same value. Both outcomes occur on the
+current RTL. The write is lost when the port takes the read before the core
+performs the write, as after edge 4 and, at 2 of the 16 phases named below,
+with the stop at edge 1 and the restart after edge 3.
+
 Both tails were seen to fail on the RTL of release 1.1.1 and to pass on the
 current RTL, at each run's own ``reg_clk`` phase and at 15 others from 0.35 to
 12.95 ns (``+reg_phase_ns``). On the RTL of release 1.1.1 ``strobe`` fails
 with 8 lines, among them ``strobe tail: strobes on the first two samples
 after a core reset: register 12 reads 00000000, expected 00000001 under mask
-ffffffff``. ``reset_reg`` fails with 5 lines, among them ``core_clk stopped:
-write after a register-port reset acknowledged at edge 5``, ``core_clk
-stopped: after a register-port reset: register 03 reads 22222222, expected
-33333333 under mask ffffffff`` and ``core_clk at 80 ns: read after a
-register-port reset returned 66666666, expected 77777777``. The slowed write
-passes on that RTL, because the core still sees the new request and performs
-it. Callgrind counts of the ``make bench`` build, with and without the tails,
-rise by 1.1% for ``strobe`` and by 0.6% for ``reset_reg``.
+ffffffff``. ``reset_reg`` fails with 13 lines, 8 of them from the pending-write
+variants, among them ``core_clk stopped: write after a register-port reset
+acknowledged at edge 5``, ``core_clk stopped: after a register-port reset:
+register 03 reads 22222222, expected 33333333 under mask ffffffff`` and
+``core_clk at 80 ns: read after a register-port reset returned 66666666,
+expected 77777777``. The slowed write passes on that RTL, because the core
+still sees the new request and performs it. Callgrind counts of the ``make
+bench`` build, with and without the tails, rise by 1.1% for ``strobe`` and by
+0.6% for ``reset_reg``, and the pending-write variants add 1.0% more to
+``reset_reg`` (2,052 to 2,072 million instructions).
+
+On the RTL without the port's check of a low acknowledge after the request,
+the pending-write variants restarted after edge 2 fail with 4 lines at the
+run's own phase. That port completes the read on the acknowledge of the held
+write, and the lines include ``core_clk stopped at edge 2 of a write,
+restarted after release edge 2: read acknowledged at edge 5, 2 core_clk edges
+after edge 4, before the core performed it`` and ``core_clk stopped at edge 2
+of a write, restarted after release edge 2: read returned 8888000a, THRESHOLD
+then reads 9999000a``. The variant stopped at edge 2 and restarted after edge
+2 fails at all 16 phases. Restarted after edge 3 the variants pass on that RTL,
+because the core has performed the read by the time the stale acknowledge
+completes it. An edited copy of the port
+that resets its held write data fails with ``core_clk stopped at edge 2 of a
+write, restarted after release edge 2: THRESHOLD reads 00000000, neither
+8888000a nor 9999000a``, and a copy with a third flop in the core's request
+synchronizer fails the variant stopped at edge 3 and restarted after edge 4.
 
 In ``frames`` processing crosses the first frame end inside a dwell, with the
 in-line strobe. Before the second frame end a dwell of 5 pairs at window 511
@@ -326,6 +359,11 @@ Not checked
 - The model refuses a strobe or core reset during the last symbol of a dwell
   and a code pending at the first dwell after a reset, so no case holds them.
 - The register-port reset sweep covers ``THRESHOLD`` with no dwell running.
+- The pending-write variants take the core's request crossing as two
+  synchronizer flops (implementation plan, section Clocks and modes) and the
+  access as performed one cycle later. A deeper crossing fails the variant
+  stopped at edge 3 and restarted after edge 4, although the interface
+  specification would then let the write be lost.
 - The release edges are checked in zero-delay simulation, where edge 1 is
   always the first edge after the pin rises. A release close to an edge in
   silicon may be seen one edge later, which no simulation here shows.
