@@ -275,10 +275,10 @@ any time.
 
 ``reg_rst_n`` alone
   The front end returns to idle and ``reg_ack`` stays low. The held address,
-  write flag and data have no reset, so an access that the core had already
-  seen completes intact, and a write caught by the reset lands whole or not at
-  all. A request still held after the release is performed as a new access. The
-  core and its registers are not disturbed.
+  write flag and data have no reset, so an access caught by the reset is
+  performed whole or not at all, and a write caught by it lands whole or not
+  at all. A request still held after the release is performed as a new
+  access. The core and its registers are not disturbed.
 
 Both
   Everything above. The block then behaves as after power-up, except that

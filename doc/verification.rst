@@ -161,8 +161,8 @@ takes 1.57 million (62%), so ``frames`` decides most of the total.
 The simulator evaluates every trigger of the design in each of its scheduling
 rounds, and it runs several rounds in every time step, at each edge of either
 clock and at each timed wake-up. Every gated clock is a trigger of its own, and
-release 1.1 has 47 clock gates. The RTL is frozen, so the bench keeps its own
-triggers, rounds and time steps few:
+the design has 47 clock gates, so the bench keeps its own triggers, rounds and
+time steps few:
 
 - ``tb/sram_model.v`` is the project's model of the macro, and
   ``signoff/srch.toml`` names it as the macro's model, so the bench, coverage,
