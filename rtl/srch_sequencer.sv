@@ -77,6 +77,7 @@ module srch_sequencer #(
   logic        in_line;
   logic        restart_dwell;
   logic        lost_realign;
+  logic        dwell_aligned;  // a strobe's word has completed since reset
   logic [15:0] frame_count;   // frame position of the last word
   logic        frame_last;    // frame_count is 38,399
 
@@ -114,6 +115,17 @@ module srch_sequencer #(
         frame_count <= frame_count + 16'd1;
         frame_last  <= frame_count == 16'd38398;
       end
+    end
+  end
+
+  // A lost aligning strobe shows in STATUS at once, but symbols start only
+  // after the dwell start that the next strobe's word brings. Until then the
+  // next symbol's state is that of the reset.
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_aligned <= 1'b0;
+    end else if (restart_dwell) begin
+      dwell_aligned <= 1'b1;
     end
   end
 
@@ -170,7 +182,7 @@ module srch_sequencer #(
   logic [7:0]  symbol_new;
 
   assign start_last = next_symbol[0] && pairs_left == 8'd1;
-  assign start      = st_aligned && calc_stage == 3'd0 && !dwell_trigger && !running
+  assign start      = dwell_aligned && calc_stage == 3'd0 && !dwell_trigger && !running
                       && !code_load && code_ready && next_wait[17] && !restart_dwell;
   assign apply      = calc_stage == 3'd6 && !dwell_trigger && !restart_dwell;
 
