@@ -74,7 +74,12 @@ after the later groups. Each group ends with a sample that completes the last
 strobe's word, and each read starts at least 4 core cycles after the edge that
 takes that sample. ``STATUS.aligned`` must be 1 once the second strobe of the
 first pair has been taken. With the stuck line paused after its sixth strobe,
-``REALIGNS`` must have risen by 5 or 6.
+``REALIGNS`` must have risen by 5 or 6. Plain samples then follow until
+5,000 core cycles after the last strobe, fewer than 511 chips after it, and
+``SYMBOL_CYCLES`` must still read 0, because no dwell of the tail has had the
+chips of its first symbol. The RTL that started symbols on the status bit
+fails this read with ``strobe tail: no symbol within 511 chips of the last
+strobe: register 15 reads 000010f0, expected 00000000 under mask ffffffff``.
 
 In the ``reset_reg`` tail a ``THRESHOLD`` write is acknowledged, and
 ``core_clk`` is held low from the edge at which the host sees ``reg_ack``. The
