@@ -55,7 +55,13 @@ VIEWS_UNCLOCKED_PORTS = core_rst_n reg_rst_n
 # final DEF, whose worst setup and hold of each mode and corner the views
 # must meet within VIEWS_SIGNOFF_TOLERANCE ns. The word none leaves that
 # comparison out, and the read-back says so. Left unset, the read-back fails.
-VIEWS_SIGNOFF_TOLERANCE = 0.020
+# Sign-off drives the clock pins with a buf_4, whose rise and fall delays
+# differ, and the views give them a sharp edge. A path from a falling edge
+# to a rising one, such as the read of prof2a at ff, then reads 18 to 20.1 ps
+# apart, and with the buf_4 added on the clock pins it reads as sign-off
+# does. The clock drivers can't stay in the read-back, because the
+# standalone port delays count from the edge at the pin.
+VIEWS_SIGNOFF_TOLERANCE = 0.025
 
 # Stamps as in the Makefile, kept in the views folder.
 define views_stamp_rule
