@@ -122,8 +122,10 @@ register 03 reads 22222222, expected 33333333 under mask ffffffff`` and
 expected 77777777``. The slowed write passes on that RTL, because the core
 still sees the new request and performs it. Callgrind counts of the ``make
 bench`` build, with and without the tails, rise by 1.1% for ``strobe`` and by
-0.6% for ``reset_reg``, and the pending-write variants add 1.0% more to
-``reset_reg`` (2,052 to 2,072 million instructions).
+0.6% for ``reset_reg``. The plain samples before the read of
+``SYMBOL_CYCLES`` add 6.1% more to ``strobe`` (2,284 to 2,423 million
+instructions), and the pending-write variants 1.0% more to ``reset_reg``
+(2,052 to 2,072 million).
 
 On the RTL without the port's check of a low acknowledge after the request,
 the pending-write variants restarted after edge 2 fail with 4 lines at the
@@ -246,7 +248,9 @@ running, ``signoff run --only bench -j 4`` read 38.7 s for the bench of
 release 1.1 and 27.8 s for this one, one after the other, and 30.6 s for this
 one with ``-j 8``. In the whole sign-off runs of release 1.1.1 the twelve runs
 took 20.0 s (record run, ``frames`` 11.7 s) and 26.9 s (release run), against
-33.0 and 37.7 s in those of release 1.1.
+33.0 and 37.7 s in those of release 1.1. The record run of release 1.2, with
+the directed tails of ``strobe`` and ``reset_reg``, read 20.9 s (``frames``
+12.9 s) while testbench runs of other revisions shared the machine.
 
 The sign-off command builds the bench with fixed options (``-O1``,
 ``--x-assign unique``, ``--x-initial unique``, one thread, four output
@@ -273,17 +277,16 @@ Both are the sign-off command's checks. CI runs them on every landing, with
 ==================================  =================  =========
 figure                              result             bar
 ==================================  =================  =========
-lines                               832 of 832, 100%   90%
-branches                            350 of 352, 99.4%  90%
+lines                               100%               90%
+branches                            99.4%              90%
 mutants over all modules            28 of 30           26
 mutants in control logic            17 of 20           14
 ==================================  =================  =========
 
-The figures are from ``signoff run signoff/srch.toml --only coverage,mutants
--j 4`` on the bench described above and the RTL of release 1.1. The draw of
-mutants follows the RTL alone, and the bench of release 1.1 gave the same
-figures except 16 of 20 in control logic. Release 1.0.1 had 814 of 814 lines,
-337 of 339 branches, 27 of 30 and 17 of 20 mutants on the RTL of ``34adeb8``.
+The figures are from the record sign-off run of release 1.2 (revision
+``c8d95fc``). The draw of mutants follows the RTL. Release 1.1.1 had 832 of
+832 lines, 350 of 352 branches, 28 of 30 and 17 of 20 mutants, and release
+1.0.1 814 of 814 lines, 337 of 339 branches, 27 of 30 and 17 of 20 mutants.
 Two branches are not reached:
 
 - the test-mode arm of the reset synchronizer, because the testbench holds
@@ -294,9 +297,10 @@ Two branches are not reached:
   end of its 4,336 cycles of processing and of the code jumps. Words are at
   least 18 cycles apart.
 
-The command proved mutants 2 (the sequencer's clock-gate enable stuck true)
-and 95 (the next symbol's address without reset) equivalent and replaced them.
-The survivors, and why no test within the specification catches them:
+The command proved mutant 95 (the next symbol's address without reset)
+equivalent and replaced it. On the RTL of ``42e1472``, which started a
+symbol on a lost aligning strobe, it stayed undecided. The survivors, and
+why no test within the specification catches them:
 
 - 21 and 108 (the pair sign *s* stuck at the drain or at the STTD's
   register): *s* only decides the sign of the antenna-2 estimate a2, which E2
@@ -363,6 +367,11 @@ Not checked
   runs use twelve phases.
 - The model refuses a strobe or core reset during the last symbol of a dwell
   and a code pending at the first dwell after a reset, so no case holds them.
+- The model lets a strobe act 1 to 6 cycles after the strobe's own sample,
+  while the design acts within 4 cycles of the edge that takes the next
+  sample, 9 or 10 cycles later. The model answers no read within 320 cycles
+  of a strobe's time, far more than that difference, so no case depends on
+  it.
 - The register-port reset sweep covers ``THRESHOLD`` with no dwell running.
 - The pending-write variants take the core's request crossing as two
   synchronizer flops (implementation plan, section Clocks and modes) and the

@@ -21,6 +21,7 @@ B      ``d20db10``  clock-arrival check after final  two SRAM clock pins beyond 
 C      ``d20db10``  clock-slew check after final     prof1b's clock pin 0.872 ns at ss
 D      ``d20db10``  clock-arrival check after final  two SRAM clock pins beyond 0.3 ns at ss
 E      ``42e1472``  complete, every check passed     setup +0.872 ns (ss), hold +0.101 ns (ff)
+F      ``c8d95fc``  complete, every check passed     setup +1.050 ns (ss), hold +0.099 ns (ff)
 =====  ===========  ===============================  ==========================================
 
 Trial A had the strobe mend and the unreset acknowledge synchronizer but not
@@ -87,9 +88,18 @@ Result
 
 Trial E ran every stage and every check of the flow. Run again with the
 clock-tree script tidied, it gave the same final DEF (sha256 ``30c6db90...``),
-and so did the record sign-off run from a clean checkout (run record
-"Sign-off of release 1.2"). On the final layout at ss the nine SRAM clock
-pins lie between -0.227 ns (``sbuf0``'s write clock) and +0.206 ns (prof1b)
-of the registers' mean arrival, and the worst clock-tree slew is 0.361 ns
-against the limit of 0.4 ns. Setup slack fell from +1.218 ns in 1.1.1 to
-+0.872 ns, on a path inside a correlator lane's accumulator.
+and so did a record sign-off run from a clean checkout, which ended SIGNOFF
+PASS (run record "Sign-off of release 1.2"). At ss the nine SRAM clock pins
+lay between -0.227 and +0.206 ns of the registers' mean arrival, and setup
+slack was +0.872 ns, on a path inside a correlator lane's accumulator.
+
+A strobe whose half word the next strobe discards then turned out to start
+a symbol when it aligned the block, from the reset state of the next-symbol
+registers, because symbols started on the status bit. The sequencer of
+``c8d95fc`` starts symbols only after a strobe's word has completed, and
+trial F laid that netlist out with the flow of trial E. It ran every stage
+and every check. At ss the nine SRAM clock pins lie between -0.201 ns
+(prof1a) and +0.154 ns (prev) of the mean, and the worst clock-tree slew is
+0.366 ns against the limit of 0.4 ns. The engineering change added 134 hold
+buffers (32 in trial E), from a detailed-route hold slack of +0.073 ns at
+ff. Trial F is layout run 11 (final DEF sha256 ``606f6060``...).
