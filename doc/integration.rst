@@ -8,12 +8,14 @@ signals on met1 to met4 and takes its supply on met5 straps. It runs at
 is given in the interface specification. These notes give what the chip
 needs to place, feed, clock, constrain and test it.
 
-Every figure below comes from the record sign-off run of release 1.1
-(revision ``7390e1f``) unless it names another run. That run built the block
+Every figure below comes from the record sign-off run of release 1.2
+(revision ``c8d95fc``) unless it names another run. That run built the block
 from a clean clone, wrote the views with ``make views`` from its final
-database and read them back. Release 1.1 gates the SRAM clocks and more
-register banks, so the clock tree, the pin positions and most timing figures
-differ from those of 1.0.1.
+database and read them back. Release 1.2 changes the input pairing, the
+register port and the sequencer's start of a symbol, and the clock-tree
+stage's choice of nets for the gates of far SRAM clock pins, so the block was
+laid out again. The pin positions, the clock tree and most timing figures
+differ from those of 1.1.1.
 
 Outline and pins
 ----------------
@@ -24,36 +26,36 @@ views describe the block in R0, as it was built.
 
 Signal pins sit on the die edge. Those on the west and east edges are met3
 rectangles 0.80 um deep and 0.30 um wide, and those on the north and south
-edges are met2 rectangles 0.49 um deep and 0.14 um wide. Positions are the
-centre of the pin along its edge, y on the west and east edges and x on the
-north and south edges.
+edges are met2 rectangles 0.485 to 0.49 um deep and 0.14 um wide. Positions
+are the centre of the pin along its edge, y on the west and east edges and x
+on the north and south edges.
 
 =====  =====  ====================  ===  ====================
 edge   layer  pins                  dir  position (um)
 =====  =====  ====================  ===  ====================
-west   met3   ``smp_q[5:0]``        in   752.42 to 768.74
-west   met3   ``smp_i[5:0]``        in   753.78 to 766.02
-west   met3   ``smp_frame``         in   764.66
-west   met3   ``smp_valid``         in   770.10
-east   met3   ``rpt_data[31:0]``    out  650.42 to 699.38
-east   met3   ``rpt_ready``         in   707.54
-east   met3   ``rpt_valid``         out  708.90
-east   met3   ``fwd_i[5:0]``        out  752.42 to 768.74
-east   met3   ``fwd_q[5:0]``        out  755.14 to 767.38
-east   met3   ``fwd_frame``         out  766.02
-east   met3   ``fwd_valid``         out  770.10
-north  met2   ``reg_wdata[31:0]``   in   1,319.51 to 1,382.99
-north  met2   ``reg_addr[7:0]``     in   1,321.35 to 1,367.35
+west   met3   ``smp_q[5:0]``        in   790.50 to 800.02
+west   met3   ``smp_i[5:0]``        in   795.94 to 805.46
+west   met3   ``smp_frame``         in   806.82
+west   met3   ``smp_valid``         in   808.18
+east   met3   ``rpt_data[31:0]``    out  698.02 to 740.18
+east   met3   ``rpt_ready``         in   741.54
+east   met3   ``rpt_valid``         out  742.90
+east   met3   ``fwd_q[5:0]``        out  793.22 to 808.18
+east   met3   ``fwd_i[5:0]``        out  795.94 to 806.82
+east   met3   ``fwd_valid``         out  810.90
+east   met3   ``fwd_frame``         out  812.26
+north  met2   ``reg_wdata[31:0]``   in   1,317.67 to 1,379.31
+north  met2   ``reg_rst_n``         in   1,327.79
 north  met2   ``reg_clk``           in   1,328.71
-north  met2   ``reg_rst_n``         in   1,329.63
-north  met2   ``reg_req``           in   1,332.39
-north  met2   ``reg_ack``           out  1,334.23
-north  met2   ``reg_we``            in   1,340.67
-north  met2   ``reg_rdata[31:0]``   out  1,345.27 to 1,389.43
-south  met2   ``core_rst_n``        in   1,328.71
-south  met2   ``test_mode``         in   1,330.55
-south  met2   ``scan_en``           in   1,704.99
+north  met2   ``reg_we``            in   1,329.63
+north  met2   ``reg_req``           in   1,335.15
+north  met2   ``reg_ack``           out  1,336.07
+north  met2   ``reg_rdata[31:0]``   out  1,338.83 to 1,389.43
+north  met2   ``reg_addr[7:0]``     in   1,351.71 to 1,368.27
+south  met2   ``core_rst_n``        in   1,330.55
+south  met2   ``test_mode``         in   1,331.47
 south  met2   ``core_clk``          in   1,982.83
+south  met2   ``scan_en``           in   2,130.03
 south  met2   ``scan_in[7:0]``      in   see Scan
 south  met2   ``scan_out[7:0]``     out  see Scan
 =====  =====  ====================  ===  ====================
@@ -61,9 +63,9 @@ south  met2   ``scan_out[7:0]``     out  see Scan
 The bits of a bus are not in index order along the edge. Each pin's exact
 rectangle is in the abstract.
 
-At ss the timing models give the load of each input, 2.7 to 71.5 fF, and
+At ss the timing models give the load of each input, 2.7 to 73.8 fF, and
 allow each output at most 81 to 199 fF. The largest load is ``reg_clk``,
-whose pin drives five leaf buffers of its tree directly. Transitions at the
+whose pin drives seven leaf buffers of its tree directly. Transitions at the
 inputs are limited to 0.4 ns.
 
 Clocks
@@ -94,10 +96,11 @@ Both modes' standalone constraints time the nine SRAM gates like the other
 38. They hold no command that names a gate and set no clock-gating check of
 their own. The clocks are propagated through every gate to the registers and
 macro pins behind it, and the timer infers a clock-gating check at each
-gate's enable from the cell's Liberty. In a timing session on these views,
-all 47 enables met that check in both modes at both corners. The timing
-models contain no clock-gating check, because every gate lies inside the
-block.
+gate's enable from the cell's Liberty. In a timing session on the views of
+release 1.1 (revision ``7390e1f``), all 47 enables met that check in both
+modes at both corners. That session has not been repeated on the views of
+this layout. The timing models contain no clock-gating check, because every
+gate lies inside the block.
 
 The block was closed with 0.4 ns of setup and 0.05 ns of hold uncertainty
 on both clocks, so the chip's jitter must fit inside those.
@@ -105,14 +108,14 @@ on both clocks, so the chip's jitter must fit inside those.
 The insertion delay from the pin to the registers is shown below as the
 early and late arrival at the register that stands for the mean arrival,
 with a sharp edge at the pin. The timing models carry the tree in their
-clock-tree arcs, which span all registers (for ``core_clk`` at ss, 3.31 to
-3.72 ns at a sharp edge).
+clock-tree arcs, which span all registers (for ``core_clk`` at ss, 3.36 to
+3.81 ns at a sharp edge).
 
 ============  =================  =================
 clock         ss_100C_1v60       ff_n40C_1v95
 ============  =================  =================
-``core_clk``  3.327 to 3.677 ns  1.204 to 1.331 ns
-``reg_clk``   0.196 to 0.216 ns  0.081 to 0.089 ns
+``core_clk``  3.440 to 3.802 ns  1.209 to 1.336 ns
+``reg_clk``   0.233 to 0.258 ns  0.092 to 0.101 ns
 ============  =================  =================
 
 The port budgets count from that mean arrival and not from the pin. A chip
@@ -144,7 +147,7 @@ high the synchronizers are bypassed and each pin drives its clears
 directly.
 
 The block bounds the wire from each reset pin to every clear by one core
-period (slack 12.683 ns for ``core_rst_n`` and 12.797 ns for ``reg_rst_n``
+period (slack 12.530 ns for ``core_rst_n`` and 12.786 ns for ``reg_rst_n``
 at ss). The chip needs no clocked budget for the resets. Note that the
 timing models carry a setup check on each reset pin against its clock. It
 stands for that inner bound, and the chip may leave the reset pins
@@ -177,11 +180,11 @@ ports                                                 clock         ``func``    
 
 The standalone constraints give each budget as a plain number from the
 clock edge at the pin. At ss the ``smp_*`` input maximum is
-5.3 + 3.677 = 8.977 ns, where 3.677 ns is the late arrival of the reference
+5.3 + 3.802 = 9.102 ns, where 3.802 ns is the late arrival of the reference
 register. Input maxima and output minima take its late arrival and the
 others its early one, as sign-off does. Inputs read the same slack under
 these numbers as under the project's own constraints (within 0.5 ps).
-Outputs read up to 0.186 ns less at ss and 0.042 ns less at ff, because
+Outputs read up to 0.216 ns less at ss and 0.045 ns less at ff, because
 sign-off credits the clock branch that an output register shares with the
 reference register, which a plain number can't.
 
@@ -192,7 +195,7 @@ The table gives the worst slack of each interface in ``func`` mode, from
 the block's own netlist and parasitics with the standalone constraints
 (netlist) and from the timing model in a top level that holds the block
 (model), both under the same budgets and with a sharp edge at every input.
-The two agree within 3 ps in setup and 6 ps in hold at ss, and within 2 ps
+The two agree within 4 ps in setup and 5 ps in hold at ss, and within 2 ps
 at ff, on every port. No port path passes through an SRAM, so none of
 these figures rests on the SRAM's typical-only Liberty.
 
@@ -200,30 +203,30 @@ these figures rests on the SRAM's typical-only Liberty.
 ports              ss setup (ns)    ss hold (ns)     ff setup (ns)    ff hold (ns)
                    netlist / model  netlist / model  netlist / model  netlist / model
 =================  ===============  ===============  ===============  ===============
-``smp_i``          5.668 / 5.668    0.691 / 0.691    7.016 / 7.016    0.195 / 0.195
-``smp_q``          5.520 / 5.520    0.671 / 0.671    6.965 / 6.965    0.186 / 0.186
-``smp_valid``      5.284 / 5.284    0.947 / 0.947    6.894 / 6.894    0.294 / 0.294
-``smp_frame``      5.463 / 5.463    0.740 / 0.740    6.968 / 6.968    0.211 / 0.211
-``fwd_i``          4.520 / 4.520    1.159 / 1.156    6.111 / 6.111    0.347 / 0.346
-``fwd_q``          4.472 / 4.472    1.166 / 1.165    6.100 / 6.100    0.359 / 0.359
-``fwd_valid``      4.662 / 4.662    1.152 / 1.148    6.168 / 6.168    0.349 / 0.349
-``fwd_frame``      4.686 / 4.684    1.185 / 1.183    6.169 / 6.167    0.365 / 0.365
-``rpt_data``       3.690 / 3.687    0.751 / 0.748    5.513 / 5.511    0.194 / 0.194
-``rpt_valid``      4.374 / 4.374    0.883 / 0.880    5.649 / 5.649    0.230 / 0.230
-``rpt_ready``      3.533 / 3.533    0.679 / 0.679    5.887 / 5.887    0.199 / 0.199
-``reg_req``        9.418 / 9.418    0.478 / 0.478    10.955 / 10.955  0.110 / 0.110
-``reg_we``         10.462 / 10.462  0.593 / 0.593    11.289 / 11.289  0.122 / 0.122
-``reg_addr``       10.366 / 10.366  0.475 / 0.475    11.267 / 11.267  0.084 / 0.084
-``reg_wdata``      10.367 / 10.367  0.474 / 0.474    11.267 / 11.267  0.082 / 0.082
-``reg_rdata``      8.871 / 8.871    0.895 / 0.895    10.063 / 10.063  0.260 / 0.260
-``reg_ack``        9.201 / 9.200    1.066 / 1.066    10.161 / 10.161  0.301 / 0.301
-``scan_in``        7.175 / 7.175    0.478 / 0.478    8.832 / 8.832    0.101 / 0.101
-``scan_out``       6.797 / 6.795    0.746 / 0.742    8.640 / 8.640    0.206 / 0.206
+``smp_i``          5.430 / 5.430    0.914 / 0.914    6.952 / 6.952    0.259 / 0.259
+``smp_q``          5.377 / 5.377    0.944 / 0.944    6.930 / 6.930    0.272 / 0.272
+``smp_valid``      5.149 / 5.149    1.061 / 1.061    6.875 / 6.875    0.313 / 0.313
+``smp_frame``      5.180 / 5.180    1.031 / 1.031    6.884 / 6.884    0.303 / 0.303
+``fwd_i``          4.383 / 4.382    1.105 / 1.105    6.077 / 6.076    0.328 / 0.328
+``fwd_q``          3.836 / 3.835    1.163 / 1.163    5.913 / 5.912    0.348 / 0.348
+``fwd_valid``      4.742 / 4.739    1.225 / 1.225    6.206 / 6.204    0.360 / 0.360
+``fwd_frame``      4.719 / 4.716    1.241 / 1.241    6.200 / 6.198    0.362 / 0.362
+``rpt_data``       3.806 / 3.806    0.600 / 0.600    5.503 / 5.503    0.146 / 0.146
+``rpt_valid``      4.266 / 4.265    1.037 / 1.032    5.596 / 5.595    0.281 / 0.281
+``rpt_ready``      2.741 / 2.741    0.714 / 0.714    5.598 / 5.598    0.210 / 0.210
+``reg_req``        8.819 / 8.819    0.742 / 0.742    10.719 / 10.719  0.199 / 0.199
+``reg_we``         10.383 / 10.383  0.649 / 0.649    11.262 / 11.262  0.141 / 0.141
+``reg_addr``       10.366 / 10.366  0.482 / 0.482    11.269 / 11.269  0.084 / 0.084
+``reg_wdata``      10.363 / 10.363  0.477 / 0.477    11.268 / 11.268  0.084 / 0.084
+``reg_rdata``      8.814 / 8.814    0.909 / 0.909    10.079 / 10.078  0.257 / 0.257
+``reg_ack``        9.177 / 9.177    1.167 / 1.166    10.132 / 10.131  0.343 / 0.343
+``scan_in``        7.261 / 7.261    0.402 / 0.402    8.862 / 8.862    0.109 / 0.109
+``scan_out``       6.841 / 6.839    0.813 / 0.813    8.652 / 8.651    0.220 / 0.220
 =================  ===============  ===============  ===============  ===============
 
 The ``shift`` models were read back in the same way and agree with the
 netlist within the same margins. In ``shift`` every port but the scan
-ports has 28.87 ns or more of setup slack, and every port has the same hold
+ports has 28.81 ns or more of setup slack, and every port has the same hold
 slack as in ``func``. The scan ports, which the tester drives while
 shifting, read as follows.
 
@@ -231,15 +234,16 @@ shifting, read as follows.
 ports              ss setup (ns)    ss hold (ns)     ff setup (ns)    ff hold (ns)
                    netlist / model  netlist / model  netlist / model  netlist / model
 =================  ===============  ===============  ===============  ===============
-``scan_in``        27.175 / 27.175  0.478 / 0.478    28.832 / 28.832  0.101 / 0.101
-``scan_out``       26.797 / 26.795  0.746 / 0.742    28.640 / 28.640  0.206 / 0.206
+``scan_in``        27.261 / 27.261  0.402 / 0.402    28.862 / 28.862  0.109 / 0.109
+``scan_out``       26.841 / 26.839  0.813 / 0.813    28.652 / 28.651  0.220 / 0.220
 =================  ===============  ===============  ===============  ===============
 
 The models' checks at the inputs already hold the block's 5% derates, but
 their arcs to the outputs hold none. The chip must therefore derate the
 block's cell as it derates its own cells (5% early and late), which the
 read-back did. Without that derate the outputs read about 5% of their
-clock-to-output delay too well, 0.28 ns at ss.
+clock-to-output delay too well, 0.28 ns at ss on the layout of 1.0 (run
+record "Hand-off views").
 
 Scan
 ----
@@ -251,14 +255,14 @@ file of the stitching step of the same build.
 =====  ============  ======  ==================  ===================
 chain  clock         flops   ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  ============  ======  ==================  ===================
-0      ``core_clk``  1,072   73.37               902.75
-1      ``core_clk``  1,073   943.69              1,123.09
-2      ``core_clk``  1,072   1,221.07            1,233.03
-3      ``core_clk``  1,073   1,294.67            1,430.37
-4      ``core_clk``  1,072   3,343.51            3,604.79
-5      ``core_clk``  1,073   3,685.75            3,687.13
-6      ``core_clk``  1,073   3,868.37            3,874.35
-7      ``reg_clk``   80      1,332.85            1,377.93
+0      ``core_clk``  1,073   659.41              895.85
+1      ``core_clk``  1,073   955.65              1,149.31
+2      ``core_clk``  1,073   1,158.97            1,234.87
+3      ``core_clk``  1,073   1,301.57            1,370.57
+4      ``core_clk``  1,073   3,305.33            3,568.91
+5      ``core_clk``  1,073   3,639.29            3,682.07
+6      ``core_clk``  1,073   3,805.35            3,868.37
+7      ``reg_clk``   82      1,332.85            1,380.69
 =====  ============  ======  ==================  ===================
 
 To shift:
@@ -268,7 +272,7 @@ To shift:
 - Clock chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``, each at
   40 ns or slower. The two clocks need no relation to each other.
 - Give ``scan_in`` and take ``scan_out`` within the shift budgets of
-  10 ns. A pattern needs 1,073 shifts on ``core_clk`` and 80 on ``reg_clk``.
+  10 ns. A pattern needs 1,073 shifts on ``core_clk`` and 82 on ``reg_clk``.
 - The clock gates pass the clock while ``scan_en`` is high, so every chain
   shifts whatever the gates' enables hold.
 
@@ -276,9 +280,9 @@ Capture runs with ``scan_en`` low and is timed as ``func`` mode. No test
 patterns have been generated.
 
 Both modes hold ``scan_en`` by case analysis, so neither times the net
-itself. It reaches the scan enable of all 7,588 scan flops and the test
-enable of all 47 clock gates through a tree of 1,386 buffers and inverters,
-up to 33 in series. ``make check_scan_enable`` times it in a ``shift``
+itself. It reaches the scan enable of all 7,593 scan flops and the test
+enable of all 47 clock gates through a tree of 994 buffers and inverters,
+up to 30 in series. ``make check_scan_enable`` times it in a ``shift``
 session of its own with the case analysis removed and the shift input
 budget of 5.3 ns after the mean clock arrival. The table gives the
 figures of the final layout, with its parasitics of each corner.
@@ -286,18 +290,18 @@ figures of the final layout, with its parasitics of each corner.
 ==========================================  ============  ============
 ``scan_en``, from the shift edge            ss_100C_1v60  ff_n40C_1v95
 ==========================================  ============  ============
-delay from the pin to the last pin          8.501 ns      3.092 ns
-latest arrival, budget included             13.801 ns     8.392 ns
-capture edge needed after that shift edge   15.335 ns     9.172 ns
-hold, ``scan_en`` changing at the edge      +1.020 ns     +0.323 ns
+delay from the pin to the last pin          10.796 ns     3.808 ns
+latest arrival, budget included             16.096 ns     9.108 ns
+capture edge needed after that shift edge   17.710 ns     9.916 ns
+hold, ``scan_en`` changing at the edge      +1.510 ns     +0.502 ns
 ==========================================  ============  ============
 
 The capture edge is needed latest at the test enable of the clock gate
-``u_detector.g_entry[3].u_gate``, at both corners. Every gate is clocked
+``u_sample_buffer.sbuf1.u_port0_gate``, at both corners. Every gate is clocked
 ahead of the registers, so its test enable must settle earlier. The tester
 must therefore leave one whole shift period (40 ns) between the last shift
 edge and the capture edge, and one between the capture edge and the next
-shift edge. That leaves 24.7 ns to spare at ss. A capture edge one functional
+shift edge. That leaves 22.3 ns to spare at ss. A capture edge one functional
 period (13.33 ns) after the last shift edge would be too early at ss.
 ``scan_en`` may change at the shift edge itself. The check fails if the
 needed edge lies beyond one shift period.
@@ -317,10 +321,10 @@ are given below, for a rising and a falling ``scan_en``.
 arc of ``scan_en`` (ns)        ss_100C_1v60     ff_n40C_1v95
                                rise / fall      rise / fall
 =============================  ===============  ===============
-setup to ``core_clk`` rising   5.845 / 5.709    2.101 / 2.001
-hold to ``core_clk`` rising    2.177 / 2.308    0.855 / 0.848
-setup to ``reg_clk`` rising    6.950 / 7.048    2.479 / 2.350
-hold to ``reg_clk`` rising     -5.097 / -4.902  -1.807 / -1.687
+setup to ``core_clk`` rising   8.072 / 7.646    2.832 / 2.662
+hold to ``core_clk`` rising    1.852 / 1.932    0.685 / 0.659
+setup to ``reg_clk`` rising    6.406 / 6.297    2.247 / 2.127
+hold to ``reg_clk`` rising     -3.630 / -3.408  -1.267 / -1.157
 =============================  ===============  ===============
 
 The read-back times each scan model in a top level as the check times the
@@ -328,16 +332,17 @@ netlist, with a ``sky130_fd_sc_hd__buf_4`` on every input and the 5.3 ns
 budget counted from the check's own reference registers. It must give the
 check's needed capture edge and hold slack of each clock within 20 ps, and
 ``make views`` fails when it doesn't or when an arc is missing. The figures
-come from ``make views`` in the 1.1.1 record run (revision ``5322fef``).
+come from ``make views`` in the record sign-off run of release 1.2 (revision
+``c8d95fc``).
 
 ==========================  ===============  ===============
 ``scan_en`` (ns)            ss_100C_1v60     ff_n40C_1v95
                             check / model    check / model
 ==========================  ===============  ===============
-capture edge, ``core_clk``  15.335 / 15.334  9.172 / 9.172
-capture edge, ``reg_clk``   13.080 / 13.078  8.316 / 8.316
-hold slack, ``core_clk``    1.020 / 1.018    0.323 / 0.323
-hold slack, ``reg_clk``     5.075 / 5.074    1.731 / 1.731
+capture edge, ``core_clk``  17.710 / 17.708  9.916 / 9.916
+capture edge, ``reg_clk``   12.518 / 12.516  8.103 / 8.103
+hold slack, ``core_clk``    1.510 / 1.508    0.502 / 0.502
+hold slack, ``reg_clk``     3.624 / 3.621    1.215 / 1.214
 ==========================  ===============  ===============
 
 ``test_mode`` has no arc in any model. It must be high from before the
@@ -361,9 +366,9 @@ the block's met4 straps and met1 rails and the SRAMs' ``vccd1`` and
 
 The chip must join every strap at both its west and its east end, on met5
 and at the strap's own y. Sign-off fed both ends of every strap. With
-5 mW assumed for each active SRAM, the record sign-off run of release 1.1
-(revision ``7390e1f``) read a static drop of 0.311% on ``VGND`` and 0.308% on
-``VPWR`` (5.61 mV, worst at ``prev``) against the 3% limit. The same run
+5 mW assumed for each active SRAM, the record sign-off run of release 1.2
+(revision ``c8d95fc``) read a static drop of 0.309% on ``VGND`` and 0.305% on
+``VPWR`` (5.56 mV, worst at ``prev``) against the 3% limit. The same run
 gives 62.3 mW for the block on the workload at tt, 37.3 mW of it in the
 SRAMs, of which 35 mW is the specification's fixed estimate of 5 mW for each
 (run record "Power on the workload"). The chip's own drop up to the
@@ -374,8 +379,8 @@ Keep-outs and routing layers
 
 - li1 and met1 to met4 are blocked over the whole die. No chip wire may
   cross the block on them. In the read-back a chip wire from the west edge
-  to the east edge went round the block (5,389.1 um, the shortest way round
-  being 5,379.8 um).
+  to the east edge went round the block (5,368.7 um, the shortest way round
+  being 5,362.1 um).
 - met5 is blocked over the die except for a band along each strap, 1.6 um
   wider than the strap on both sides and running across the full width. The
   chip can only join the straps there. No chip signal may cross the block
@@ -398,10 +403,10 @@ maximum RC rules and ff_n40C_1v95 with the minimum RC rules of the kit's
 extraction rules. The parasitics are extracted from the final DEF as
 sign-off extracts its own, with the kit's resistance for each cut layer
 (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohms a cut). They are
-copies of the final stage's SPEF files. On the layout of 1.0 those were the
-same files as sign-off's parasitics but for the date line (run record
-"Hand-off views"). For this layout they have not yet been compared with
-sign-off's.
+copies of the final stage's SPEF files. In the record sign-off run of
+release 1.2 (revision ``c8d95fc``) they were the same files as sign-off's
+parasitics but for the date line, as on the layout of 1.0 (run record
+"Hand-off views").
 
 ================================  ====================================================
 file                              content
@@ -458,33 +463,35 @@ instead.
 
 With a ``sky130_fd_sc_hd__buf_4`` added on every input but the clock pins,
 as the block was closed, the netlist, parasitics and standalone constraints
-give the final stage's worst setup and hold within 20 ps in both modes at
-both corners. The largest gap is 19.5 ps of setup in ``func`` at ff
-(4.952 ns against 4.971 ns), on the read of ``prof2a`` into its capture
-register. That path starts on the falling clock edge and ends on the rising
-one. The final stage, like sign-off, drives ``core_clk`` with a ``buf_4``,
-whose delay differs between the two edges, where the standalone files give
-the clock pins a sharp edge. The worst endpoints are the same but for hold
-at ff, in both modes. There the final stage reads 0.100 ns at ``reg_wdata``
-into the register port, where the standalone files read 0.114 ns, mostly
-because the final stage's ``buf_4`` on ``reg_clk`` is derated early at the
-reference register and late at the capture register. The standalone files'
-worst hold at ff is 0.102 ns, into a report copy register from a detector
-entry, and the final stage reads the same. The largest gap to this run's
-sign-off report is the same 19.5 ps of setup in ``func`` at ff (4.952 ns
-against 4.971 ns), within the 20 ps that ``make signoff`` allows.
+give the final stage's worst setup and hold within 20.1 ps in both modes
+at both corners. The largest gap is 20.1 ps of setup in ``func`` at ff
+(5.045 ns against 5.066 ns), on the read of ``prof2a`` into
+``u_energy.prof2_word[16]``. That path starts on the falling clock edge and
+ends on the rising one. The final stage, like sign-off, drives ``core_clk``
+with a ``buf_4``, whose delay differs between the two edges, where the
+standalone files give the clock pins a sharp edge. The worst endpoints are
+the same but for hold at ff, in both modes. There the final stage reads
+0.099 ns at ``reg_addr`` into the register port, where the standalone files
+read 0.115 ns, mostly because the final stage's ``buf_4`` on ``reg_clk`` is
+derated early at the reference register and late at the capture register.
+The standalone files' worst hold at ff is 0.109 ns, on the scan-chain link
+from ``u_correlator.line[5][23]`` into
+``u_correlator.g_lane[12].u_lane.product_q[6]``, and the final stage reads
+the same on that path. The largest gap to this run's sign-off report is the
+same 20.1 ps of setup in ``func`` at ff, within the 25 ps that ``make
+signoff`` allows for the clock pin's edge.
 
 Estimates and open items
 ------------------------
 
 - Paths into and out of the SRAMs rest on the SRAM's typical-only Liberty
   with a 10% derate, so the block's figures for those paths are estimates.
-  The worst setup path at ss (slack 1.218 ns in ``func``, which sets the
-  models' least period of 12.115 ns) runs between registers of a correlator
-  lane. The worst hold at ff is 0.100 ns with ``buf_4`` drivers, as the
-  final stage reads it, at ``reg_wdata`` into the register port, or
-  0.082 ns on the same path with a sharp edge at the inputs. The port
-  figures above don't depend on the SRAM either.
+  The worst setup path at ss (slack 1.050 ns in ``func``, which sets the
+  models' least period of 12.283 ns) runs between registers of the STTD
+  separator. The worst hold at ff is 0.099 ns with ``buf_4`` drivers, as
+  the final stage reads it, at ``reg_addr`` into the register port, or
+  0.084 ns with a sharp edge at the inputs, at ``reg_wdata`` into the
+  register port. The port figures above don't depend on the SRAM either.
 - The drop figure assumes 5 mW for each active SRAM, which is an estimate,
   because the SRAM has no characterized power.
 - The power figure is an estimate as well. It is a fixed 5 mW for each SRAM
