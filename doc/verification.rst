@@ -250,7 +250,8 @@ one with ``-j 8``. In the whole sign-off runs of release 1.1.1 the twelve runs
 took 20.0 s (record run, ``frames`` 11.7 s) and 26.9 s (release run), against
 33.0 and 37.7 s in those of release 1.1. The record run of release 1.2, with
 the directed tails of ``strobe`` and ``reset_reg``, read 20.9 s (``frames``
-12.9 s) while testbench runs of other revisions shared the machine.
+12.9 s) while testbench runs of other revisions shared the machine, and its
+release run 16.2 s (``frames`` 10.3 s) alone on it.
 
 The sign-off command builds the bench with fixed options (``-O1``,
 ``--x-assign unique``, ``--x-initial unique``, one thread, four output
