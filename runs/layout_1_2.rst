@@ -27,18 +27,11 @@ F      ``c8d95fc``  complete, every check passed     setup +1.050 ns (ss), hold 
 Trial A had the strobe mend and the unreset acknowledge synchronizer but not
 yet the port's check of a low acknowledge. Its final global route left one
 horizontal gcell edge one track over the reserve, where the stage allows
-none:
-
-.. code-block:: text
-
-   violation type: Horizontal congestion
-   comment: capacity:13 usage:14 congestion:1
-   bbox = (3029.1000, 648.6000) - (3036.0000, 655.5000)
-
-The nets through it are energy-unit nets, their repair buffers and one leaf
-clock net, west of prof1b. The netlist of ``d20db10`` (two more flops in
-the register port) placed differently and routed with no gcell over the
-reserve, so the reserves were left as they are.
+none. The router's congestion report gave 14 tracks used of 13 in the gcell
+(3029.1, 648.6) to (3036.0, 655.5) um, crossed by energy-unit nets, their
+repair buffers and one leaf clock net. The netlist of ``d20db10`` (two more
+flops in the register port) placed differently and routed with no gcell
+over the reserve, so the reserves were left as they are.
 
 Trial B routed and met timing, but ``sbuf1``'s write clock pin came 0.472 ns
 after the registers' mean arrival at ss and prof1b's 0.343 ns before it,
