@@ -82,8 +82,8 @@ set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[7]}]
 
 # ASYNCHRONOUS RESETS
 set resets [get_ports {core_rst_n reg_rst_n}]
-# Both resets assert without a clock and release through a synchronizer in their own domain, so the
-# pin only needs its wire to every clear pin bounded, within one core period.
+# Both resets assert without a clock and release through a synchronizer in each domain that they
+# clear, so the pin only needs its wire to every clear pin bounded, within one core period.
 set_max_delay $core_period -ignore_clock_latency -from $resets
 # A hold check against a clock means nothing at a pin that no clock launches.
 set_false_path -hold -from $resets

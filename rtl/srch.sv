@@ -45,6 +45,7 @@ module srch #(
   // RESETS
   logic core_reset_n;
   logic reg_reset_n;
+  logic request_reset_n;
 
   srch_reset_sync u_core_reset_sync (
     .clk        (core_clk),
@@ -58,6 +59,16 @@ module srch #(
     .rst_n      (reg_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (reg_reset_n)
+  );
+
+  // Either reset clears the core's request synchronizer at once, even with
+  // core_clk stopped, so that no request from before a port reset is
+  // performed after the port has taken a new one.
+  srch_reset_sync u_request_reset_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n && reg_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (request_reset_n)
   );
 
   // SAMPLE INPUT AND FORWARD PATH
@@ -438,6 +449,7 @@ module srch #(
   srch_registers u_registers (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .request_rst_n    (request_reset_n),
     .request          (request),
     .held_we          (held_we),
     .held_addr        (held_addr),

@@ -46,9 +46,8 @@ module srch_reg_port (
   // and until one cycle after reset so that the held fields never change
   // under an access that the core may still be taking. An access completes
   // only on an acknowledge that was low at or after the edge that raised the
-  // request. After a reset of this domain alone, the core may still perform
-  // a request from before the reset, once its clock runs, and the acknowledge
-  // of that access must not complete the new one.
+  // request, so an acknowledge left high from before a reset of this domain
+  // cannot complete it.
   assign take     = ready && reg_req && !request && !reg_ack && !acknowledge_seen;
   assign complete = request && acknowledge_seen && acknowledge_low && !reg_ack;
 

@@ -2,6 +2,7 @@
 module srch_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        request_rst_n,
 
   // Handshake from the register port
   input  logic        request,       // level from the reg_clk domain
@@ -51,7 +52,7 @@ module srch_registers (
   // REQUEST CROSSING
   srch_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (request_rst_n),
     .d     (request),
     .q     (request_seen)
   );

@@ -75,7 +75,7 @@ reason = "Held request fields and read data, stable from before the level that q
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "Asserted asynchronously and released through the two-stage reset synchronizer of its own domain."
+reason = "Asserted asynchronously and released through a two-stage reset synchronizer in each domain that it clears. reg_rst_n also clears the core's request synchronizer, through a reset synchronizer on core_clk."
 
 [[crossing]]
 scheme = "other"
