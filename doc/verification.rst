@@ -43,7 +43,8 @@ run               content
 ``reset_reg``     ``reg_rst_n`` alone for 4 cycles in every cycle of a write and a
                   read, each followed by an access in the first cycle after release,
                   a one-cycle request at edge 3 and at edge 4 after a release, then
-                  ``reg_rst_n`` with ``core_clk`` stopped or slowed
+                  ``reg_rst_n`` with ``core_clk`` stopped or slowed, also after the
+                  core has synchronized a request but not performed it
 ``reset_both``    both resets at their minimum length from a random start state,
                   and a released pair with a strobe and a request one edge before
                   the first that takes them, then at that edge
@@ -94,7 +95,7 @@ and a read then passes on the RTL of release 1.1.1 at some ``reg_clk`` phases.
 The host's ``reg_ack`` bounds count only while ``core_clk`` runs at its own
 period.
 
-The tail ends with nine variants across a write that the port has taken and
+The tail goes on with nine variants across a write that the port has taken and
 not acknowledged. ``core_clk`` stops right after its first, second or third
 rising edge after the ``reg_clk`` edge that takes the write, so the core holds
 the request in its first synchronizer flop, has it synchronized, or has
@@ -105,14 +106,38 @@ third ``core_clk`` edge after edge 4, or the first if ``core_clk`` had fewer
 than two edges between its restart and edge 4. ``THRESHOLD`` must then hold the
 new value, or the old one unless the write was performed before the stop, and
 the read must have returned that same value. Both outcomes occur on the
-current RTL. The write is lost when the port takes the read before the core
-performs the write, as after edge 4 and, at 2 of the 16 phases named below,
-with the stop at edge 1 and the restart after edge 3.
+RTL of release 1.2. The write is lost there when the port takes the read
+before the core performs the write, as after edge 4 and, at 2 of the 16 phases
+named below, with the stop at edge 1 and the restart after edge 3. On the RTL
+whose core clears its request synchronizer at once with either reset, the write
+lands only when it was performed before the stop (edge 3), at all 16 phases.
 
-Both tails were seen to fail on the RTL of release 1.1.1 and to pass on the
-current RTL, at each run's own ``reg_clk`` phase and at 15 others from 0.35 to
-12.95 ns (``+reg_phase_ns``). On the RTL of release 1.1.1 ``strobe`` fails
-with 8 lines, among them ``strobe tail: strobes on the first two samples
+Last comes a ``THRESHOLD`` access held through a port reset that catches a
+write which the core has synchronized but not performed. With ``core_clk``
+stopped the port takes a write of ``2b6e49dc``, and ``core_clk`` then gives
+exactly two rising edges, so both of the core's synchronizer flops hold the
+request. At the next ``reg_clk`` edge the host lowers ``reg_req`` and holds
+``reg_rst_n`` low for 4 cycles. From the release it holds a write of
+``3fbd5fd7`` or a read of ``THRESHOLD``, which the port takes at edge 4. The
+first ``core_clk`` edge after the reset comes 0.5 to 6.5 ns before edge 4 in
+steps of 0.5 ns, at 6.6, 6.8, 8, 10.5 and 13 ns before it, or 1 and 6 ns after
+it, each once with the write and once with the read (40 accesses). The bench
+places that edge to the picosecond, because a stopped ``core_clk`` otherwise
+resumes on its own grid, which meets ``reg_clk`` at only three phases.
+
+``reg_ack`` must rise exactly once, within 16 ``reg_clk`` cycles of the
+restart or of edge 4, whichever is later, and fall within 16 cycles of the
+fall of ``reg_req``. A second rise is looked for during 8 more cycles. After
+the write ``THRESHOLD`` must read ``3fbd5fd7``. The read must return what
+``THRESHOLD`` holds afterwards, which is ``2b6e49dc`` if the held write landed
+first and the value before it otherwise. Before each access ``THRESHOLD`` is
+rewritten if it already holds the value that the check looks for. A port left
+without ``reg_ack`` is reset once more, so that the next access starts idle.
+
+Without the held synchronized write, both tails were seen to fail on the RTL
+of release 1.1.1 and to pass on the RTL of release 1.2, at each run's own
+``reg_clk`` phase and at 15 others from 0.35 to 12.95 ns (``+reg_phase_ns``).
+On the RTL of release 1.1.1 ``strobe`` fails with 8 lines, among them ``strobe tail: strobes on the first two samples
 after a core reset: register 12 reads 00000000, expected 00000001 under mask
 ffffffff``. ``reset_reg`` fails with 13 lines, 8 of them from the pending-write
 variants, among them ``core_clk stopped: write after a register-port reset
@@ -126,6 +151,31 @@ bench`` build, with and without the tails, rise by 1.1% for ``strobe`` and by
 ``SYMBOL_CYCLES`` add 6.1% more to ``strobe`` (2,284 to 2,423 million
 instructions), and the pending-write variants 1.0% more to ``reset_reg``
 (2,052 to 2,072 million).
+
+The held synchronized write was run on the RTL of release 1.2 and on the RTL
+whose core clears its request synchronizer at once with either reset. On the
+RTL of release 1.2 ``reset_reg`` fails with 28 lines at its own phase and at
+each of the 16 phases, one for every access restarted 0.5 to 6.6 ns before
+edge 4, among them ``write after a register-port reset, core_clk restarted 0.5
+ns before release edge 4: reg_ack did not rise within 16 reg_clk cycles`` and
+``read after a register-port reset, core_clk restarted 6.6 ns before release
+edge 4: reg_ack did not rise within 16 reg_clk cycles``. That core performs
+the held write at its first edge and then drops its acknowledge for one core
+cycle in which no ``reg_clk`` edge falls, so the port never sees it low. With
+the bench's limit of 20 errors the run stops at the 20th line. Restarted 6.8
+ns or more before edge 4, or after it, the accesses complete, and the held
+write lands ahead of the read at 18 of the 20 leads.
+
+On the RTL that clears the request synchronizer, all twelve runs pass,
+``reset_reg`` passes at the 16 phases, and the held write never lands. The
+checks of the value, the read data, the fall of ``reg_ack``, a second rise and
+a late restart were each seen to fail on an edited copy of the bench. On the
+RTL of release 1.2 without the port's check of a low acknowledge, described
+below, the sequence passes at the run's own phase. Callgrind counts of
+``reset_reg`` on the RTL that clears the request synchronizer rise by 3.8%
+with the sequence (2,114 to 2,194 million instructions). Single runs on the
+loaded machine took 0.46 to 0.72 s of CPU time with and without it, too
+spread to show the difference.
 
 On the RTL without the port's check of a low acknowledge after the request,
 the pending-write variants restarted after edge 2 fail with 4 lines at the
