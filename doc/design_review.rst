@@ -88,9 +88,12 @@ named by its ``+test`` value.
      - Only the request level and the core's acknowledge reset. Held address
        and data, the read-data register and the port's acknowledge
        synchronizer have none, so after a port reset a request waits for the
-       core to drop the acknowledge of an earlier access. An access completes
-       only on an acknowledge seen low after its request rose. Each reset
-       lasts 4 ``reg_clk`` cycles at least.
+       core to drop the acknowledge of an earlier access. The core's request
+       synchronizer is cleared by either reset at once, even with
+       ``core_clk`` stopped, so no request from before a port reset is
+       performed after a new one is taken. An access completes only on an
+       acknowledge seen low after its request rose. Each reset lasts 4
+       ``reg_clk`` cycles at least.
      - runs ``reset_reg``, ``reset_core`` and ``reset_both``
    * - S1
      - A report stalled by ``rpt_ready`` until its bank is reused took the new

@@ -129,7 +129,7 @@ Resets
 ------
 
 Both resets are active low. Each is asserted without a clock and released
-through a two-flop synchronizer of its own domain. Either can be asserted
+through a two-flop synchronizer in each domain that it clears. Either can be asserted
 alone, at any time. What each does, and at which edge after release the
 block takes its first input, is given in the interface specification,
 section Resets.
@@ -140,6 +140,7 @@ reset           pin         domain        clears                                
 ``core_rst_n``  south met2  ``core_clk``  the core, its registers, counters and     80 ns
                                           report port
 ``reg_rst_n``   north met2  ``reg_clk``   the register-port front end               80 ns
+                            ``core_clk``  the core's request synchronizer
 ==============  ==========  ============  ========================================  ===============
 
 80 ns is 4 ``reg_clk`` cycles and 6 ``core_clk`` cycles. With ``test_mode``

@@ -257,8 +257,10 @@ been transferred.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through synchronizers in
-their own domain. Each must be held low for at least 4 ``reg_clk`` cycles
+Both resets are asserted asynchronously and released through a synchronizer in
+each domain that they clear. ``reg_rst_n`` clears the register-port front end
+on ``reg_clk`` and the core's synchronizer of the request level on
+``core_clk``. Each must be held low for at least 4 ``reg_clk`` cycles
 (80 ns), which is also 6 ``core_clk`` cycles. Either can be asserted alone, at
 any time.
 
@@ -274,11 +276,14 @@ any time.
   value read after the reset.
 
 ``reg_rst_n`` alone
-  The front end returns to idle and ``reg_ack`` stays low. The held address,
-  write flag and data have no reset, so an access caught by the reset is
-  performed whole or not at all, and a write caught by it lands whole or not
-  at all. A request still held after the release is performed as a new
-  access. The core and its registers are not disturbed.
+  The front end returns to idle and ``reg_ack`` stays low. The core discards
+  at once any request that it has not yet performed, even with ``core_clk``
+  stopped, so an access caught by the reset is performed before the reset or
+  not at all, and its acknowledge cannot complete a later access. The held
+  address, write flag and data have no reset, so a write caught by the reset
+  lands whole or not at all. A request still held after the release is
+  performed as a new access. The core's registers and processing are not
+  disturbed.
 
 Both
   Everything above. The block then behaves as after power-up, except that
@@ -310,10 +315,16 @@ reset           clock         edge  first input taken
 - From edge 4 on, a request is taken at the first edge at which ``reg_req`` is
   high and the core has dropped the acknowledge of any access taken before the
   reset, with the address, write flag and data present at that edge. With both
-  clocks running the core has dropped it by edge 4, because it does so within
-  3 ``core_clk`` cycles of the reset's assertion. With ``core_clk`` stopped the
-  request waits until ``core_clk`` runs again, and a request that falls before
-  it is taken has no effect and gets no ``reg_ack``.
+  clocks running the core has dropped it by edge 4, because it does so at the
+  first ``core_clk`` edge after the reset's assertion. If the acknowledge is
+  still high with ``core_clk`` stopped, the request waits until ``core_clk``
+  runs again, and a request that falls before it is taken has no effect and
+  gets no ``reg_ack``.
+- The core's request synchronizer is released after edge 2 of ``core_clk``
+  that follows the release of ``reg_rst_n``. A request taken while
+  ``core_clk`` is stopped is therefore performed by the fifth ``core_clk``
+  edge after the clock runs again, and ``reg_ack`` rises within 16
+  ``reg_clk`` cycles of the restart.
 - A request taken at an edge is performed even if ``reg_req`` falls right after
   that edge. ``reg_ack`` then rises within 16 ``reg_clk`` cycles of that edge
   and falls within 16 cycles of its rise.
