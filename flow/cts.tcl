@@ -201,6 +201,20 @@ foreach tree $tree_nets {
   dict set tree_points [[lindex $tree 0] getName] [lindex $tree 1]
 }
 
+# A far pin's gate stands at its clock net. A gate farther than
+# SRAM_GATE_NET_REACH from its net stands a third of the way from the net
+# toward its own place, or two thirds where a candidate net is tried: with
+# 210 um of wire ahead of its clock pin, prev's gate arrived 0.17 ns late and
+# its macro pin 0.35 ns after the mean at ss, and with 195 um behind it,
+# prof1b's pin saw a slew of 0.46 ns.
+proc near_gate_locations {point_x point_y x y} {
+  if {abs($point_x - $x) + abs($point_y - $y) > $::env(SRAM_GATE_NET_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    return [list [list [expr {$point_x + ($x - $point_x) / 3.0}] [expr {$point_y + ($y - $point_y) / 3.0}]] \
+      [list [expr {$point_x + ($x - $point_x) * 2.0 / 3.0}] [expr {$point_y + ($y - $point_y) * 2.0 / 3.0}]]]
+  }
+  return [list [list $x $y]]
+}
+
 set far_pins {}
 set choices {}
 foreach entry $sram_gates {
@@ -242,17 +256,11 @@ foreach entry $sram_gates {
     }
   }
 
-  # A far pin's gate stands at its clock net. A gate farther than
-  # SRAM_GATE_NET_REACH from its net stands halfway: with 210 um of wire ahead
-  # of its clock pin, prev's gate arrived 0.17 ns late and its macro pin
-  # 0.35 ns after the mean at ss, and with 195 um behind it, prof1b's pin saw
-  # a slew of 0.46 ns.
   if {$far} {
     set x $point_x
     set y $point_y
-  } elseif {$distance > $::env(SRAM_GATE_NET_REACH) * $dbu} {
-    set x [expr {$point_x + ($x - $point_x) / 3.0}]
-    set y [expr {$point_y + ($y - $point_y) / 3.0}]
+  } else {
+    lassign [lindex [near_gate_locations $point_x $point_y $x $y] 0] x y
   }
   $clock_pin connect $parent
   $gate setLocation [expr {round($x)}] [expr {round($y)}]
@@ -362,13 +370,23 @@ foreach choice $choices {
     set candidates [lmap entry [lrange [lsort -real -index 1 $predicted] 0 [expr {$::env(SRAM_GATE_TRIES) - 1}]] {
       lindex $entry 0
     }]
-    foreach net $candidates {
-      if {$net eq $best_net} {
-        continue
-      }
+    set tries {}
+    foreach net [concat [list $first_net] [lsearch -all -inline -not -exact $candidates $first_net]] {
+      lassign [nearest_point [dict get $tree_points [$net getName]] $home_x $home_y] distance x y
       if {$far} {
-        lassign [nearest_point [dict get $tree_points [$net getName]] $home_x $home_y] distance x y
+        lappend tries [list $net $x $y]
+      } else {
+        foreach location [near_gate_locations $x $y $home_x $home_y] {
+          lappend tries [list $net {*}$location]
+        }
+      }
+    }
+    foreach try [lrange $tries 1 end] {
+      lassign $try net x y
+      if {$far} {
         place_far_chain $gate $macro_pin $x $y
+      } else {
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
       }
       $clock_pin disconnect
       $clock_pin connect $net
@@ -386,6 +404,8 @@ foreach choice $choices {
     }
     if {$far} {
       place_far_chain $gate $macro_pin {*}$best_location
+    } else {
+      $gate setLocation {*}$best_location
     }
     if {$best_offset == 1e9} {
       set best_net $first_net
