@@ -46,6 +46,10 @@ module srch_registers (
 
   logic        request_seen;
   logic        perform;
+  logic        performing;      // the access decided at the last edge
+  logic        taken_we;
+  logic [7:0]  taken_addr;
+  logic [31:0] taken_wdata;
   logic        write;
   logic [31:0] read_value;
 
@@ -57,18 +61,38 @@ module srch_registers (
     .q     (request_seen)
   );
 
-  // The acknowledge follows the synchronized request one cycle later, so
-  // every request level is performed in exactly one cycle. The held fields
-  // are read only in that cycle, long after they settled in the reg_clk
-  // domain.
-  assign perform = request_seen && !acknowledge;
-  assign write   = perform && held_we;
+  // ACCESS
+  // A port reset clears the synchronized request at any instant, so the
+  // decision to perform is taken into one flop, and the access is performed
+  // at the next edge from copies of the held fields taken with it. A reset
+  // close to an edge can then only make that one flop late to settle, and
+  // never tears a write. A decided access is performed even if a port reset
+  // follows, but acknowledged only outside it, so that its acknowledge
+  // cannot complete an access taken after the reset.
+  assign perform = request_seen && !acknowledge && !performing;
+  assign write   = performing && taken_we;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      performing  <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_seen;
+      performing <= perform;
+      if (performing && request_rst_n) begin
+        acknowledge <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // The copies follow the held fields until an access is decided, long after
+  // those settled in the reg_clk domain.
+  always_ff @(posedge clk) begin
+    if (!performing) begin
+      taken_we    <= held_we;
+      taken_addr  <= held_addr;
+      taken_wdata <= held_wdata;
     end
   end
 
@@ -82,21 +106,21 @@ module srch_registers (
       cfg_ratio      <= 4'd2;
       cfg_code_write <= 1'b0;
     end else begin
-      cfg_code_write <= write && held_addr == ADDR_CODE;
-      if (write && held_addr == ADDR_CODE) begin
-        cfg_code <= held_wdata[12:0];
+      cfg_code_write <= write && taken_addr == ADDR_CODE;
+      if (write && taken_addr == ADDR_CODE) begin
+        cfg_code <= taken_wdata[12:0];
       end
-      if (write && held_addr == ADDR_WINDOW) begin
-        cfg_window <= held_wdata[15:0];
+      if (write && taken_addr == ADDR_WINDOW) begin
+        cfg_window <= taken_wdata[15:0];
       end
-      if (write && held_addr == ADDR_DWELL) begin
-        cfg_dwell <= held_wdata[7:0];
+      if (write && taken_addr == ADDR_DWELL) begin
+        cfg_dwell <= taken_wdata[7:0];
       end
-      if (write && held_addr == ADDR_THRESHOLD) begin
-        cfg_threshold <= held_wdata;
+      if (write && taken_addr == ADDR_THRESHOLD) begin
+        cfg_threshold <= taken_wdata;
       end
-      if (write && held_addr == ADDR_DIVERSITY) begin
-        cfg_ratio <= held_wdata[3:0];
+      if (write && taken_addr == ADDR_DIVERSITY) begin
+        cfg_ratio <= taken_wdata[3:0];
       end
     end
   end
@@ -104,7 +128,7 @@ module srch_registers (
   // READ MUX
   always_comb begin
     read_value = 32'd0;
-    case (held_addr)
+    case (taken_addr)
       ADDR_CODE:          read_value[12:0] = cfg_code;
       ADDR_WINDOW:        read_value[15:0] = cfg_window;
       ADDR_DWELL:         read_value[7:0]  = cfg_dwell;
@@ -124,7 +148,7 @@ module srch_registers (
   // No reset, so that the value read stays intact across a core reset
   // until the register port has taken it.
   always_ff @(posedge clk) begin
-    if (perform) begin
+    if (performing) begin
       read_data <= read_value;
     end
   end
