@@ -91,7 +91,10 @@ named by its ``+test`` value.
        core to drop the acknowledge of an earlier access. The core's request
        synchronizer is cleared by either reset at once, even with
        ``core_clk`` stopped, so no request from before a port reset is
-       performed after a new one is taken. An access completes only on an
+       performed after a new one is taken. The core decides an access into
+       one flop and performs it at the next edge from its own copy of the
+       held fields, so that clear cannot tear a write, and it acknowledges
+       the access only outside a port reset. An access completes only on an
        acknowledge seen low after its request rose. Each reset lasts 4
        ``reg_clk`` cycles at least.
      - runs ``reset_reg``, ``reset_core`` and ``reset_both``

@@ -277,13 +277,13 @@ any time.
 
 ``reg_rst_n`` alone
   The front end returns to idle and ``reg_ack`` stays low. The core discards
-  at once any request that it has not yet performed, even with ``core_clk``
-  stopped, so an access caught by the reset is performed before the reset or
-  not at all, and its acknowledge cannot complete a later access. The held
-  address, write flag and data have no reset, so a write caught by the reset
-  lands whole or not at all. A request still held after the release is
-  performed as a new access. The core's registers and processing are not
-  disturbed.
+  at once, even with ``core_clk`` stopped, any request that it has not yet
+  begun to perform. An access that it has begun is completed with its own
+  copy of the address, write flag and data, once ``core_clk`` runs, and is
+  not acknowledged. An access caught by the reset is therefore performed
+  whole or not at all, and its acknowledge cannot complete a later access. A
+  request still held after the release is performed as a new access. The
+  core's registers and processing are not otherwise disturbed.
 
 Both
   Everything above. The block then behaves as after power-up, except that
@@ -322,7 +322,7 @@ reset           clock         edge  first input taken
   gets no ``reg_ack``.
 - The core's request synchronizer is released after edge 2 of ``core_clk``
   that follows the release of ``reg_rst_n``. A request taken while
-  ``core_clk`` is stopped is therefore performed by the fifth ``core_clk``
+  ``core_clk`` is stopped is therefore performed by the sixth ``core_clk``
   edge after the clock runs again, and ``reg_ack`` rises within 16
   ``reg_clk`` cycles of the restart.
 - A request taken at an edge is performed even if ``reg_req`` falls right after

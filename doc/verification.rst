@@ -99,7 +99,8 @@ The tail goes on with nine variants across a write that the port has taken and
 not acknowledged. ``core_clk`` stops right after its first, second or third
 rising edge after the ``reg_clk`` edge that takes the write, so the core holds
 the request in its first synchronizer flop, has it synchronized, or has
-performed it. The host lowers ``reg_req``, resets the port for 4 cycles and
+performed it (on the current RTL, has decided it and performs it at its next
+edge). The host lowers ``reg_req``, resets the port for 4 cycles and
 presents a read of ``THRESHOLD`` from edge 1, and ``core_clk`` runs again right
 after edge 2, 3 or 4. The read must be acknowledged once, and not before the
 third ``core_clk`` edge after edge 4, or the first if ``core_clk`` had fewer
@@ -108,9 +109,10 @@ new value, or the old one unless the write was performed before the stop, and
 the read must have returned that same value. Both outcomes occur on the
 RTL of release 1.2. The write is lost there when the port takes the read
 before the core performs the write, as after edge 4 and, at 2 of the 16 phases
-named below, with the stop at edge 1 and the restart after edge 3. On the RTL
-whose core clears its request synchronizer at once with either reset, the write
-lands only when it was performed before the stop (edge 3), at all 16 phases.
+named below, with the stop at edge 1 and the restart after edge 3. On the
+current RTL, whose core clears its request synchronizer at once with either
+reset, the write lands only when the core had decided it before the stop (edge
+3), at all 16 phases.
 
 Last comes a ``THRESHOLD`` access held through a port reset that catches a
 write which the core has synchronized but not performed. With ``core_clk``
@@ -152,8 +154,9 @@ bench`` build, with and without the tails, rise by 1.1% for ``strobe`` and by
 instructions), and the pending-write variants 1.0% more to ``reset_reg``
 (2,052 to 2,072 million).
 
-The held synchronized write was run on the RTL of release 1.2 and on the RTL
-whose core clears its request synchronizer at once with either reset. On the
+The held synchronized write was run on the RTL of release 1.2, on the RTL of
+``fdf32bd``, which only clears the core's request synchronizer at once with
+either reset, and on the current RTL. On the
 RTL of release 1.2 ``reset_reg`` fails with 28 lines at its own phase and at
 each of the 16 phases, one for every access restarted 0.5 to 6.6 ns before
 edge 4, among them ``write after a register-port reset, core_clk restarted 0.5
@@ -166,13 +169,13 @@ the bench's limit of 20 errors the run stops at the 20th line. Restarted 6.8
 ns or more before edge 4, or after it, the accesses complete, and the held
 write lands ahead of the read at 18 of the 20 leads.
 
-On the RTL that clears the request synchronizer, all twelve runs pass,
+On the RTL of ``fdf32bd`` and on the current RTL, all twelve runs pass,
 ``reset_reg`` passes at the 16 phases, and the held write never lands. The
 checks of the value, the read data, the fall of ``reg_ack``, a second rise and
 a late restart were each seen to fail on an edited copy of the bench. On the
 RTL of release 1.2 without the port's check of a low acknowledge, described
 below, the sequence passes at the run's own phase. Callgrind counts of
-``reset_reg`` on the RTL that clears the request synchronizer rise by 3.8%
+``reset_reg`` on the RTL of ``fdf32bd`` rise by 3.8%
 with the sequence (2,114 to 2,194 million instructions). Single runs on the
 loaded machine took 0.46 to 0.72 s of CPU time with and without it, too
 spread to show the difference.
