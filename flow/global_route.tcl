@@ -33,8 +33,16 @@ foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
 # are counted apart and do not stop the flow. Where no edge reaches its
 # capacity the router writes no report, so the stage's log is checked after
 # the stage for the router's own congestion table of the final route.
+# A route that stores no congestion markers writes the markers of an earlier
+# route into its report, so those are removed first: the final route once
+# reported the incremental route's single gcell while its own table showed
+# none over.
 proc route_without_overflow {name report strict} {
   file delete -force $report
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
   global_route -congestion_report_file $report -verbose
   set entries 0
   set overflow 0
