@@ -199,6 +199,19 @@ export CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 # FILL AND FINAL
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
+# CLOCK MARGINS ON THE ROUTED LAYOUT
+# At ss, an SRAM clock pin more than CLOCK_ECO_EARLY_NS before the registers'
+# mean gets up to CLOCK_ECO_BUFFERS buffers ahead of its gate, and a tree
+# buffer whose loads see a slew above CLOCK_ECO_SLEW_NS gets the next size of
+# CLOCK_ECO_SIZES.
+export CLOCK_ECO_EARLY_NS = 0.15
+export CLOCK_ECO_BUFFER = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_ECO_BUFFERS = 4
+export CLOCK_ECO_SLEW_NS = 0.38
+export CLOCK_ECO_SIZES = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 \
+  sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+
 # ENGINEERING CHANGE
 # With FLOW_ECO = 1 the routed and filled database passes through the
 # engineering change before the final stage. ECO_SPEF_DIR names a sign-off

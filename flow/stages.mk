@@ -54,8 +54,9 @@ $(call stage,global_route,cts,flow/global_route.tcl flow/report.tcl,$(SDC_DEPS) 
   $(ROUTE_LOG_CHECK) $(BUILD_DIR)/global_route/log.txt $(GRT_OVERFLOW_GCELLS))
 $(call stage,detailed_route,global_route,flow/detailed_route.tcl flow/report.tcl flow/extract.tcl,$(SDC_DEPS))
 $(call stage,fill,detailed_route,flow/fill.tcl)
-$(call stage,eco,fill,flow/eco.tcl flow/report.tcl flow/extract.tcl,$(SDC_DEPS) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/$(ECO_SPEF_SLOW) $(ECO_SPEF_DIR)/$(ECO_SPEF_FAST)))
-$(call stage,final,$(if $(filter 1,$(FLOW_ECO)),eco,fill),flow/final.tcl flow/report.tcl flow/extract.tcl \
+$(call stage,clock_eco,fill,flow/clock_eco.tcl flow/report.tcl flow/extract.tcl scripts/clock_session.tcl,$(SDC_DEPS))
+$(call stage,eco,clock_eco,flow/eco.tcl flow/report.tcl flow/extract.tcl,$(SDC_DEPS) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/$(ECO_SPEF_SLOW) $(ECO_SPEF_DIR)/$(ECO_SPEF_FAST)))
+$(call stage,final,$(if $(filter 1,$(FLOW_ECO)),eco,clock_eco),flow/final.tcl flow/report.tcl flow/extract.tcl \
   flow/final_timing.tcl scripts/clock_session.tcl,$(SDC_DEPS))
 
 # LAYOUT
@@ -93,6 +94,7 @@ cts: $(BUILD_DIR)/cts/srch.odb
 global_route: $(BUILD_DIR)/global_route/srch.odb
 detailed_route: $(BUILD_DIR)/detailed_route/srch.odb
 fill: $(BUILD_DIR)/fill/srch.odb
+clock_eco: $(BUILD_DIR)/clock_eco/srch.odb
 eco: $(BUILD_DIR)/eco/srch.odb
 final: $(BUILD_DIR)/final/srch.odb
 gds: $(FINAL_DIR)/srch.gds
@@ -112,7 +114,7 @@ check_floorplan: $(BUILD_DIR)/place/srch.odb
 # CHECKS OF THE FINAL LAYOUT
 # Each corner and mode is timed on its own, with the final layout's
 # parasitics of that corner.
-FLOW_STAGES = floorplan pdn scan global_place place cts global_route detailed_route fill \
+FLOW_STAGES = floorplan pdn scan global_place place cts global_route detailed_route fill clock_eco \
   $(if $(filter 1,$(FLOW_ECO)),eco) final
 CLOCK_CHECK_CORNERS = $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB)
 CLOCK_CHECK_MODES = $(TIMING_MODES)
