@@ -309,6 +309,10 @@ reset           clock         edge  first input taken
   ``smp_frame``, it is the aligning strobe, and the first dwell starts when its
   chip word is complete. A sample at edge 1 or 2 is dropped whole, so it is
   neither forwarded nor stored, and its ``smp_frame`` is ignored.
+- A register request held through a core reset is taken by the core at edge 3
+  as well and performed at edge 6, not before. The acknowledge crosses back
+  through the port's synchronizer, so ``reg_ack`` rises no earlier than the
+  third ``reg_clk`` edge after edge 6.
 - The register port does not look at ``reg_req`` at edges 1 to 3, because its
   idle state lasts one edge past the synchronized release. A request that is
   high only within those edges has no effect and gets no ``reg_ack``.
