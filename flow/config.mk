@@ -208,9 +208,7 @@ export CLOCK_ECO_EARLY_NS = 0.15
 export CLOCK_ECO_BUFFER = sky130_fd_sc_hd__clkbuf_2
 export CLOCK_ECO_BUFFERS = 4
 export CLOCK_ECO_SLEW_NS = 0.38
-export CLOCK_ECO_SIZES = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 \
-  sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+export CLOCK_ECO_SIZES = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 
 # ENGINEERING CHANGE
 # With FLOW_ECO = 1 the routed and filled database passes through the
