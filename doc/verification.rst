@@ -38,8 +38,9 @@ run               content
 ``strobe``        an early strobe, a strobe on the second sample of a chip, no
                   strobe after a core reset, then strobes on consecutive samples
 ``reset_core``    core reset alone in mid-traffic and in mid-report, at 6 cycles,
-                  with accesses and samples right after the release, and a strobe
-                  at edge 2 and at edge 3 after a release
+                  with accesses and samples right after the release, a strobe at
+                  edge 2 and at edge 3 after a release, and a read and a write
+                  held through a core reset at 8 release phases
 ``reset_reg``     ``reg_rst_n`` alone for 4 cycles in every cycle of a write and a
                   read, each followed by an access in the first cycle after release,
                   a one-cycle request at edge 3 and at edge 4 after a release, then
@@ -64,6 +65,53 @@ land. During case traffic every sample taken from edge 3 after a core release
 must be forwarded. The checks were seen to fail on three edited copies of the
 RTL, one with both reset synchronizers bypassed, one with only the register
 port's bypassed and one with a third synchronizer stage.
+
+Before its case, ``reset_core`` also holds a ``THRESHOLD`` access through a
+core reset, with both clocks at their own periods. The host raises a read or a
+write while ``core_rst_n`` is low, or one ``reg_clk`` cycle before it falls, so
+that the port takes the access at the edge before the reset and the core has
+not yet seen it. ``core_rst_n`` stays low for at least 80 ns and rises 1.25 to
+18.75 ns after a ``reg_clk`` edge in steps of 2.5 ns, 1 ns later where that
+would lie within 0.5 ns of a ``core_clk`` edge. Each of the four variants runs
+at each of the eight phases (32 accesses). The interface specification
+(section Resets, Release timing) has the core perform such an access at edge 6
+after the release, so ``reg_ack`` must not rise before the third ``reg_clk``
+edge after ``core_clk`` edge 6. It must rise within 16 ``reg_clk`` cycles of
+the release and fall within 16 cycles of the fall of ``reg_req``, and a second
+rise is looked for during 8 more cycles. A read must return the reset value of
+``THRESHOLD`` rather than the value written before the reset, and after a
+write ``THRESHOLD`` must read the new value. The run prints the earliest and
+latest ``reg_clk`` edge, counted from edge 6, at which ``reg_ack`` rose.
+
+On the current RTL ``reset_core`` passes at its own phase and at the 16
+``reg_clk`` phases from 0.35 to 12.95 ns, and every access is acknowledged at
+exactly the third ``reg_clk`` edge after edge 6. Because ``core_clk`` keeps
+its own grid, the eight release phases place edge 6 at only three offsets from
+the ``reg_clk`` edge before it within one run, about 6.7 ns apart (3.3 to 4.4,
+9.8 to 11.3 and 16.4 to 18.0 ns at the phase of 0.35 ns, from a temporary
+print). The 16 phases move these offsets across the cycle.
+
+The check was seen to fail on a copy of the RTL whose request reset
+synchronizer (``u_request_reset_sync``) is cleared by ``reg_rst_n`` alone, so
+that a core reset no longer clears the core's request synchronizer and the
+held access can be performed two core cycles sooner. Run with
+``+max_errors=1000``, ``reset_core`` then fails all 32 accesses at its own phase and at each of the 16 phases, for
+example with ``read held through a core reset, raised during it, release 1.25
+ns after a reg_clk edge: reg_ack rose at reg_clk edge 2 after core_clk edge 6,
+before the third`` and ``write held through a core reset, raised during it,
+release 6.25 ns after a reg_clk edge: reg_ack rose at reg_clk edge 1 after
+core_clk edge 6, before the third``. With the bench's limit of 20 errors the
+run stops at the 20th line. The bench without this sequence passes
+``reset_core`` on that copy. On edited copies of the bench, the checks of the
+read data and of the written value failed at all 32 accesses, and the rise
+limit, shortened to 5 cycles, failed at all 32. A copy that never lowers
+``reg_req`` failed the check of the fall at all 32 accesses, and one that raises
+``reg_req`` again once ``reg_ack`` has fallen failed the check of a second rise
+(``reg_ack rose 2 times``). Callgrind counts of ``reset_core`` on
+the ``make bench`` build rise by 2.3% with the sequence (2,856 to 2,923
+million instructions). Five runs of each on the loaded machine took 0.50 to
+0.92 s of CPU time without it and 0.54 to 0.96 s with it, too spread to show
+the difference.
 
 Two runs end with a directed tail after their case. In ``strobe`` the core is
 reset, and the bench then drives its own samples 9 or 10 cycles apart. Strobes
