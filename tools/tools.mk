@@ -11,6 +11,11 @@ export EXTRACTOR := openroad
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
+# TIMER
+# Settings of laypnr's timer for the sessions whose figures are compared
+# with sign-off's: the final stage's timing and the hand-off views.
+export TIMER_SETUP := tools/timer.tcl
+
 # ROUTE LOG
 # The router prints its final congestion table, which the global-route stage
 # is held to after it ends, also where no congestion report is written.
