@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] .. scripts clock_session.tcl]
 set_thread_count $::env(THREADS)
+source $::env(TIMER_SETUP)
 
 read_liberty $::env(TIMING_LIB)
 read_liberty $::env(MACRO_LIB)

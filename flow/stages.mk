@@ -57,7 +57,7 @@ $(call stage,fill,detailed_route,flow/fill.tcl)
 $(call stage,clock_eco,fill,flow/clock_eco.tcl flow/report.tcl flow/extract.tcl scripts/clock_session.tcl,$(SDC_DEPS))
 $(call stage,eco,clock_eco,flow/eco.tcl flow/report.tcl flow/extract.tcl,$(SDC_DEPS) $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/$(ECO_SPEF_SLOW) $(ECO_SPEF_DIR)/$(ECO_SPEF_FAST)))
 $(call stage,final,$(if $(filter 1,$(FLOW_ECO)),eco,clock_eco),flow/final.tcl flow/report.tcl flow/extract.tcl \
-  flow/final_timing.tcl scripts/clock_session.tcl,$(SDC_DEPS))
+  flow/final_timing.tcl scripts/clock_session.tcl $(TIMER_SETUP),$(SDC_DEPS))
 
 # LAYOUT
 FINAL_DIR = $(BUILD_DIR)/final

@@ -121,7 +121,7 @@ VIEWS_SPEF = $(VIEWS_DIR)/srch_max.spef $(VIEWS_DIR)/srch_min.spef
 # slacks that the project's own constraints give there.
 define views_sdc_rule
 $(call views_stamp,sdc-$(1)-$(2),$(VIEWS_DB) $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(SDC_FILES) $(SIGNOFF_SDC) \
-  $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_sdc.tcl flow/views_timing.tcl,$(call views_free,$(1)))
+  $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_sdc.tcl flow/views_timing.tcl $(TIMER_SETUP),$(call views_free,$(1)))
 
 $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc $(VIEWS_WORK)/drivers_$(1)_$(call views_corner,$(2)).sdc \
   $(if $(call views_free,$(1)),$(VIEWS_WORK)/clock_drivers_$(1)_$(call views_corner,$(2)).sdc) &: \
@@ -145,7 +145,7 @@ VIEWS_SDC = $(foreach mode,$(VIEWS_SETS),$(foreach name,$(VIEWS_CORNER_NAMES),$(
 # no driving cell.
 define views_liberty_rule
 $(call views_stamp,lib-$(1)-$(2),$(VIEWS_DB) $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
-  $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_liberty.tcl flow/views_timing.tcl)
+  $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(VIEWS_LIB_$(2)) $(MACRO_LIB) flow/views_liberty.tcl flow/views_timing.tcl $(TIMER_SETUP))
 
 $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).lib: $(VIEWS_STAMPS)/lib-$(1)-$(2)
 	$$(call views_run,views_liberty,lib_$(1)_$(call views_corner,$(2)),VIEWS_DB=$(VIEWS_DB) \
@@ -161,7 +161,7 @@ VIEWS_LIBERTY = $(foreach mode,$(VIEWS_SETS),$(foreach name,$(VIEWS_CORNER_NAMES
 define views_block_rule
 $(call views_stamp,block-$(1)-$(2),$(VIEWS_DIR)/srch.v $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc \
   $(VIEWS_WORK)/drivers_$(1)_$(call views_corner,$(2)).sdc $(VIEWS_DIR)/srch_$(VIEWS_RC_$(2)).spef $(VIEWS_LIB_$(2)) \
-  $(MACRO_LIB) flow/views_readback_block.tcl flow/views_timing.tcl)
+  $(MACRO_LIB) flow/views_readback_block.tcl flow/views_timing.tcl $(TIMER_SETUP))
 
 $(VIEWS_WORK)/block_$(1)_$(call views_corner,$(2)).txt $(VIEWS_WORK)/worst_$(1)_$(call views_corner,$(2)).txt &: \
   $(VIEWS_STAMPS)/block-$(1)-$(2)
@@ -185,7 +185,7 @@ views_scan_check = $(if $(call views_free,$(1)),$(VIEWS_WORK)/drivers_$(1)_$(2).
 define views_top_rule
 $(call views_stamp,top-$(1)-$(2),$(VIEWS_DIR)/srch.lef $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).lib \
   $(VIEWS_DIR)/srch.v $(VIEWS_DIR)/srch_$(1)_$(call views_corner,$(2)).sdc $(VIEWS_LIB_$(2)) $(TECH_LEF) $(SC_LEF) \
-  $(TRACKS_TCL) flow/views_readback_top.tcl flow/views_timing.tcl \
+  $(TRACKS_TCL) flow/views_readback_top.tcl flow/views_timing.tcl $(TIMER_SETUP) \
   $(call views_scan_check,$(1),$(call views_corner,$(2))),$(VIEWS_TOP_MARGIN) $(ROW_SITE) \
   $(PIN_LAYER_HOR) $(PIN_LAYER_VER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(call views_free,$(1)))
 

@@ -1,3 +1,7 @@
+# Sessions of the views are held to sign-off's figures, so they take the
+# timer's settings for that.
+source $::env(TIMER_SETUP)
+
 # Worst setup and hold slack at each named pin, one line a pin: NAME SETUP HOLD.
 # PREFIX is put before each name to find the pin, so that a block instance's
 # pins can be read under the block's own port names.
