@@ -352,7 +352,10 @@ took 20.0 s (record run, ``frames`` 11.7 s) and 26.9 s (release run), against
 33.0 and 37.7 s in those of release 1.1. The record run of release 1.2, with
 the directed tails of ``strobe`` and ``reset_reg``, read 20.9 s (``frames``
 12.9 s) while testbench runs of other revisions shared the machine, and its
-release run 16.2 s (``frames`` 10.3 s) alone on it.
+release run 16.2 s (``frames`` 10.3 s) alone on it. The record run of
+release 1.2.1, with the held synchronized write in ``reset_reg``, read 23.5 s
+(``frames`` 14.5 s) with a coverage and mutant run and testbench runs of a
+later revision beside it.
 
 The sign-off command builds the bench with fixed options (``-O1``,
 ``--x-assign unique``, ``--x-initial unique``, one thread, four output
@@ -385,10 +388,14 @@ mutants over all modules            28 of 30           26
 mutants in control logic            17 of 20           14
 ==================================  =================  =========
 
-The figures are from the record sign-off run of release 1.2 (revision
-``c8d95fc``). The draw of mutants follows the RTL. Release 1.1.1 had 832 of
-832 lines, 350 of 352 branches, 28 of 30 and 17 of 20 mutants, and release
-1.0.1 814 of 814 lines, 337 of 339 branches, 27 of 30 and 17 of 20 mutants.
+The figures are from a coverage and mutant run of the sign-off command on
+revision ``6e77754``, with 862 of 862 lines and 361 of 363 branches. The
+record sign-off run of release 1.2.1 (revision ``6f29660``, before the
+``reset_core`` check of a request held through a core reset) had the same
+coverage and 27 of 30 mutants. The draw of mutants follows the RTL. Release
+1.2 had 28 of 30 and 17 of 20 mutants, release 1.1.1 832 of 832 lines, 350 of
+352 branches and the same mutant figures, and release 1.0.1 814 of 814
+lines, 337 of 339 branches, 27 of 30 and 17 of 20 mutants.
 Two branches are not reached:
 
 - the test-mode arm of the reset synchronizer, because the testbench holds
@@ -404,21 +411,21 @@ equivalent and replaced it. On the RTL of ``42e1472``, which started a
 symbol on a lost aligning strobe, it stayed undecided. The survivors, and
 why no test within the specification catches them:
 
-- 21 and 108 (the pair sign *s* stuck at the drain or at the STTD's
+- 22 and 109 (the pair sign *s* stuck at the drain or at the STTD's
   register): *s* only decides the sign of the antenna-2 estimate a2, which E2
   squares, so no port or register shows it.
-- 28 (bit 5 of the drain count's decrement inverted): the count then runs 32,
+- 29 (bit 5 of the drain count's decrement inverted): the count then runs 32,
   63, 30, 61, 28 and so on down to 2, 33 and 0, so it still reaches zero after
   exactly 32 results, and only its zero test is used. The mutant is equivalent
   at ``LANES`` = 32, and the sign-off command's proof did not settle it.
-- 107 (``sbuf0``'s write select inverted): the write port is then selected in
+- 108 (``sbuf0``'s write select inverted): the write port is then selected in
   every cycle except the one after a word, so each word lands one cycle late
   and is written again with the same address and data until the next word.
   Before the first word after a reset it writes the unreset address and data
   registers, and the pointer overwrites that address before any read. Every
   word is read thousands of cycles after its write, so only the macro's clock
   pulses and repeated writes change, which no port or register shows.
-- 109 (the bank test in bank 0's scan select stuck true): every scan of bank 1
+- 110 (the bank test in bank 0's scan select stuck true): every scan of bank 1
   then also reads bank 0, whose data is not selected, and would override an
   energy-unit access to bank 0. The only dwell on bank 0 at that time is the
   next one, whose first pair is written more than a symbol after the scan ends,
@@ -433,7 +440,10 @@ values are the reference model's with those reads added to the case, and
 ``ACTIVE_CODE`` must still give the code of the dwell that started last. On a
 copy of the RTL with the mutant applied by hand, ``rewrite`` fails at all four
 reads, the third with ``read of 11 (event at sample 5600) returned 00001388,
-expected 00000020``. Mutant 12 (the test-mode select of the register port's
+expected 00000020``. Mutant 17 (a core reset no longer clearing the core's
+request synchronizer) survived the record run of release 1.2.1 and is caught
+by the check of a request held through a core reset in ``reset_core``.
+Mutant 12 (the test-mode select of the register port's
 reset synchronizer inverted, so the port leaves reset two ``reg_clk`` edges
 early) is caught by ``reset_both``.
 
