@@ -69,7 +69,7 @@ reason = "Request and acknowledge levels of the four-phase register port, each t
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.held_*", "u_registers.read_data*"]
-reason = "Held request fields and read data, stable from before the level that qualifies them until after its acknowledge, and loaded only under the synchronized level."
+reason = "Held request fields and read data, stable from before the level that qualifies them until after its acknowledge. The read data are loaded only under the synchronized level. The core's copies of the held fields follow them while no access is decided, and the access is decided on the synchronized level, at least two core edges after the fields last changed, with the copies taken at that edge."
 
 [[crossing]]
 scheme = "reset"
