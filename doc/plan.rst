@@ -89,8 +89,11 @@ clock while ``scan_en`` is high, so shift and capture are unchanged.
   or above the macro's corner where the pin lies within 50 um of that edge)
   and clocks it from the tree net nearby that arrives one gate delay before
   the registers' mean. Each pin is then timed, and one more than 0.15 ns from
-  the mean tries other nets. A pin more than 150 um from the tree gets three
-  buffers on its gate's output wire.
+  the mean tries other nets, with the gate placed for each. A pin more than
+  150 um from the tree gets three buffers on its gate's output wire.
+- After routing, the clock-margin stage times each SRAM clock pin on the
+  extracted layout at ss, and one more than 0.15 ns before the mean gets
+  buffers ahead of its gate until it is within that.
 
 The gated banks, with the flops behind each gate in the final netlist:
 
