@@ -8,14 +8,16 @@ signals on met1 to met4 and takes its supply on met5 straps. It runs at
 is given in the interface specification. These notes give what the chip
 needs to place, feed, clock, constrain and test it.
 
-Every figure below comes from the record sign-off run of release 1.2
-(revision ``c8d95fc``) unless it names another run. That run built the block
+Every figure below comes from the record sign-off run of release 1.2.1
+(revision ``6f29660``) unless it names another run. That run built the block
 from a clean clone, wrote the views with ``make views`` from its final
-database and read them back. Release 1.2 changes the input pairing, the
-register port and the sequencer's start of a symbol, and the clock-tree
-stage's choice of nets for the gates of far SRAM clock pins, so the block was
-laid out again. The pin positions, the clock tree and most timing figures
-differ from those of 1.1.1.
+database and read them back. Release 1.2.1 changes the core side of the
+register port, which decides an access in one flop, keeps its own copy of the
+held fields and has its request synchronizer cleared by either reset through
+a new reset synchronizer on ``core_clk``. Its flow adds a clock-margin stage
+after fill, which put delay buffers ahead of three SRAM clock gates and
+upsized one clock-tree buffer, so the block was laid out again. The pin
+positions, the clock tree and most timing figures differ from those of 1.2.
 
 Outline and pins
 ----------------
@@ -33,29 +35,29 @@ on the north and south edges.
 =====  =====  ====================  ===  ====================
 edge   layer  pins                  dir  position (um)
 =====  =====  ====================  ===  ====================
-west   met3   ``smp_q[5:0]``        in   790.50 to 800.02
-west   met3   ``smp_i[5:0]``        in   795.94 to 805.46
-west   met3   ``smp_frame``         in   806.82
-west   met3   ``smp_valid``         in   808.18
-east   met3   ``rpt_data[31:0]``    out  698.02 to 740.18
-east   met3   ``rpt_ready``         in   741.54
-east   met3   ``rpt_valid``         out  742.90
-east   met3   ``fwd_q[5:0]``        out  793.22 to 808.18
-east   met3   ``fwd_i[5:0]``        out  795.94 to 806.82
-east   met3   ``fwd_valid``         out  810.90
-east   met3   ``fwd_frame``         out  812.26
-north  met2   ``reg_wdata[31:0]``   in   1,317.67 to 1,379.31
+west   met3   ``smp_q[5:0]``        in   775.54 to 786.42
+west   met3   ``smp_i[5:0]``        in   779.62 to 790.50
+west   met3   ``smp_valid``         in   795.94
+west   met3   ``smp_frame``         in   801.38
+east   met3   ``rpt_data[31:0]``    out  683.06 to 751.06
+east   met3   ``rpt_valid``         out  727.94
+east   met3   ``rpt_ready``         in   732.02
+east   met3   ``fwd_q[5:0]``        out  775.54 to 786.42
+east   met3   ``fwd_i[5:0]``        out  778.26 to 790.50
+east   met3   ``fwd_frame``         out  808.18
+east   met3   ``fwd_valid``         out  812.26
+north  met2   ``reg_wdata[31:0]``   in   1,311.23 to 1,389.43
+north  met2   ``reg_addr[7:0]``     in   1,312.15 to 1,359.07
 north  met2   ``reg_rst_n``         in   1,327.79
-north  met2   ``reg_clk``           in   1,328.71
-north  met2   ``reg_we``            in   1,329.63
-north  met2   ``reg_req``           in   1,335.15
-north  met2   ``reg_ack``           out  1,336.07
-north  met2   ``reg_rdata[31:0]``   out  1,338.83 to 1,389.43
-north  met2   ``reg_addr[7:0]``     in   1,351.71 to 1,368.27
-south  met2   ``core_rst_n``        in   1,330.55
-south  met2   ``test_mode``         in   1,331.47
+north  met2   ``reg_req``           in   1,330.55
+north  met2   ``reg_ack``           out  1,332.39
+north  met2   ``reg_clk``           in   1,336.07
+north  met2   ``reg_rdata[31:0]``   out  1,337.91 to 1,386.67
+north  met2   ``reg_we``            in   1,355.39
+south  met2   ``core_rst_n``        in   1,329.63
+south  met2   ``test_mode``         in   1,332.39
 south  met2   ``core_clk``          in   1,982.83
-south  met2   ``scan_en``           in   2,130.03
+south  met2   ``scan_en``           in   1,999.39
 south  met2   ``scan_in[7:0]``      in   see Scan
 south  met2   ``scan_out[7:0]``     out  see Scan
 =====  =====  ====================  ===  ====================
@@ -63,10 +65,10 @@ south  met2   ``scan_out[7:0]``     out  see Scan
 The bits of a bus are not in index order along the edge. Each pin's exact
 rectangle is in the abstract.
 
-At ss the timing models give the load of each input, 2.7 to 73.8 fF, and
-allow each output at most 81 to 199 fF. The largest load is ``reg_clk``,
-whose pin drives seven leaf buffers of its tree directly. Transitions at the
-inputs are limited to 0.4 ns.
+At ss the timing models give the load of each input, 2.7 to 28.7 fF, and
+allow each output at most 81 to 199 fF. The largest loads are the clock pins,
+28.7 fF at ``core_clk`` and 26.6 fF at ``reg_clk``, each of which drives the
+root buffer of its tree. Transitions at the inputs are limited to 0.4 ns.
 
 Clocks
 ------
@@ -97,10 +99,10 @@ Both modes' standalone constraints time the nine SRAM gates like the other
 their own. The clocks are propagated through every gate to the registers and
 macro pins behind it, and the timer infers a clock-gating check at each
 gate's enable from the cell's Liberty. In a timing session on the views of
-release 1.1 (revision ``7390e1f``), all 47 enables met that check in both
-modes at both corners. That session has not been repeated on the views of
-this layout. The timing models contain no clock-gating check, because every
-gate lies inside the block.
+this run, all 47 enables met that check in both modes at both corners, with
+at least 2.484 ns of setup slack (``func`` at ss) and 0.320 ns of hold slack
+(at ff). The timing models contain no clock-gating check, because every gate
+lies inside the block.
 
 The block was closed with 0.4 ns of setup and 0.05 ns of hold uncertainty
 on both clocks, so the chip's jitter must fit inside those.
@@ -108,14 +110,14 @@ on both clocks, so the chip's jitter must fit inside those.
 The insertion delay from the pin to the registers is shown below as the
 early and late arrival at the register that stands for the mean arrival,
 with a sharp edge at the pin. The timing models carry the tree in their
-clock-tree arcs, which span all registers (for ``core_clk`` at ss, 3.36 to
-3.81 ns at a sharp edge).
+clock-tree arcs, which span all registers (for ``core_clk`` at ss, 3.43 to
+3.93 ns at a sharp edge).
 
 ============  =================  =================
 clock         ss_100C_1v60       ff_n40C_1v95
 ============  =================  =================
-``core_clk``  3.440 to 3.802 ns  1.209 to 1.336 ns
-``reg_clk``   0.233 to 0.258 ns  0.092 to 0.101 ns
+``core_clk``  3.555 to 3.929 ns  1.253 to 1.385 ns
+``reg_clk``   0.593 to 0.655 ns  0.216 to 0.238 ns
 ============  =================  =================
 
 The port budgets count from that mean arrival and not from the pin. A chip
@@ -148,7 +150,7 @@ high the synchronizers are bypassed and each pin drives its clears
 directly.
 
 The block bounds the wire from each reset pin to every clear by one core
-period (slack 12.530 ns for ``core_rst_n`` and 12.786 ns for ``reg_rst_n``
+period (slack 11.231 ns for ``core_rst_n`` and 11.801 ns for ``reg_rst_n``
 at ss). The chip needs no clocked budget for the resets. Note that the
 timing models carry a setup check on each reset pin against its clock. It
 stands for that inner bound, and the chip may leave the reset pins
@@ -181,11 +183,11 @@ ports                                                 clock         ``func``    
 
 The standalone constraints give each budget as a plain number from the
 clock edge at the pin. At ss the ``smp_*`` input maximum is
-5.3 + 3.802 = 9.102 ns, where 3.802 ns is the late arrival of the reference
+5.3 + 3.929 = 9.229 ns, where 3.929 ns is the late arrival of the reference
 register. Input maxima and output minima take its late arrival and the
 others its early one, as sign-off does. Inputs read the same slack under
 these numbers as under the project's own constraints (within 0.5 ps).
-Outputs read up to 0.216 ns less at ss and 0.045 ns less at ff, because
+Outputs read up to 0.316 ns less at ss and 0.068 ns less at ff, because
 sign-off credits the clock branch that an output register shares with the
 reference register, which a plain number can't.
 
@@ -196,7 +198,7 @@ The table gives the worst slack of each interface in ``func`` mode, from
 the block's own netlist and parasitics with the standalone constraints
 (netlist) and from the timing model in a top level that holds the block
 (model), both under the same budgets and with a sharp edge at every input.
-The two agree within 4 ps in setup and 5 ps in hold at ss, and within 2 ps
+The two agree within 6 ps in setup and 3 ps in hold at ss, and within 2 ps
 at ff, on every port. No port path passes through an SRAM, so none of
 these figures rests on the SRAM's typical-only Liberty.
 
@@ -204,30 +206,30 @@ these figures rests on the SRAM's typical-only Liberty.
 ports              ss setup (ns)    ss hold (ns)     ff setup (ns)    ff hold (ns)
                    netlist / model  netlist / model  netlist / model  netlist / model
 =================  ===============  ===============  ===============  ===============
-``smp_i``          5.430 / 5.430    0.914 / 0.914    6.952 / 6.952    0.259 / 0.259
-``smp_q``          5.377 / 5.377    0.944 / 0.944    6.930 / 6.930    0.272 / 0.272
-``smp_valid``      5.149 / 5.149    1.061 / 1.061    6.875 / 6.875    0.313 / 0.313
-``smp_frame``      5.180 / 5.180    1.031 / 1.031    6.884 / 6.884    0.303 / 0.303
-``fwd_i``          4.383 / 4.382    1.105 / 1.105    6.077 / 6.076    0.328 / 0.328
-``fwd_q``          3.836 / 3.835    1.163 / 1.163    5.913 / 5.912    0.348 / 0.348
-``fwd_valid``      4.742 / 4.739    1.225 / 1.225    6.206 / 6.204    0.360 / 0.360
-``fwd_frame``      4.719 / 4.716    1.241 / 1.241    6.200 / 6.198    0.362 / 0.362
-``rpt_data``       3.806 / 3.806    0.600 / 0.600    5.503 / 5.503    0.146 / 0.146
-``rpt_valid``      4.266 / 4.265    1.037 / 1.032    5.596 / 5.595    0.281 / 0.281
-``rpt_ready``      2.741 / 2.741    0.714 / 0.714    5.598 / 5.598    0.210 / 0.210
-``reg_req``        8.819 / 8.819    0.742 / 0.742    10.719 / 10.719  0.199 / 0.199
-``reg_we``         10.383 / 10.383  0.649 / 0.649    11.262 / 11.262  0.141 / 0.141
-``reg_addr``       10.366 / 10.366  0.482 / 0.482    11.269 / 11.269  0.084 / 0.084
-``reg_wdata``      10.363 / 10.363  0.477 / 0.477    11.268 / 11.268  0.084 / 0.084
-``reg_rdata``      8.814 / 8.814    0.909 / 0.909    10.079 / 10.078  0.257 / 0.257
-``reg_ack``        9.177 / 9.177    1.167 / 1.166    10.132 / 10.131  0.343 / 0.343
-``scan_in``        7.261 / 7.261    0.402 / 0.402    8.862 / 8.862    0.109 / 0.109
-``scan_out``       6.841 / 6.839    0.813 / 0.813    8.652 / 8.651    0.220 / 0.220
+``smp_i``          5.220 / 5.220    1.022 / 1.022    6.877 / 6.877    0.305 / 0.305
+``smp_q``          5.235 / 5.235    1.058 / 1.058    6.888 / 6.888    0.310 / 0.310
+``smp_valid``      5.028 / 5.028    1.162 / 1.162    6.828 / 6.828    0.358 / 0.358
+``smp_frame``      5.019 / 5.019    1.177 / 1.177    6.826 / 6.826    0.360 / 0.360
+``fwd_i``          4.651 / 4.649    1.069 / 1.069    6.174 / 6.173    0.329 / 0.329
+``fwd_q``          4.605 / 4.602    1.110 / 1.110    6.162 / 6.161    0.334 / 0.334
+``fwd_valid``      4.752 / 4.750    1.193 / 1.191    6.216 / 6.215    0.346 / 0.345
+``fwd_frame``      4.958 / 4.956    1.017 / 1.015    6.287 / 6.285    0.279 / 0.279
+``rpt_data``       3.607 / 3.607    0.581 / 0.579    5.478 / 5.477    0.139 / 0.139
+``rpt_valid``      4.261 / 4.260    0.991 / 0.991    5.584 / 5.583    0.271 / 0.271
+``rpt_ready``      3.298 / 3.298    0.483 / 0.483    5.791 / 5.791    0.141 / 0.141
+``reg_req``        9.065 / 9.065    0.649 / 0.649    10.854 / 10.854  0.159 / 0.159
+``reg_we``         10.304 / 10.304  0.588 / 0.588    11.247 / 11.247  0.121 / 0.121
+``reg_addr``       10.318 / 10.318  0.458 / 0.458    11.239 / 11.239  0.075 / 0.075
+``reg_wdata``      10.303 / 10.303  0.449 / 0.449    11.232 / 11.232  0.072 / 0.072
+``reg_rdata``      8.823 / 8.822    0.876 / 0.875    10.080 / 10.079  0.246 / 0.246
+``reg_ack``        9.150 / 9.149    1.115 / 1.115    10.115 / 10.115  0.340 / 0.340
+``scan_in``        7.039 / 7.039    0.504 / 0.504    8.799 / 8.799    0.119 / 0.119
+``scan_out``       6.812 / 6.810    0.754 / 0.754    8.646 / 8.644    0.207 / 0.207
 =================  ===============  ===============  ===============  ===============
 
 The ``shift`` models were read back in the same way and agree with the
 netlist within the same margins. In ``shift`` every port but the scan
-ports has 28.81 ns or more of setup slack, and every port has the same hold
+ports has 28.82 ns or more of setup slack, and every port has the same hold
 slack as in ``func``. The scan ports, which the tester drives while
 shifting, read as follows.
 
@@ -235,8 +237,8 @@ shifting, read as follows.
 ports              ss setup (ns)    ss hold (ns)     ff setup (ns)    ff hold (ns)
                    netlist / model  netlist / model  netlist / model  netlist / model
 =================  ===============  ===============  ===============  ===============
-``scan_in``        27.261 / 27.261  0.402 / 0.402    28.862 / 28.862  0.109 / 0.109
-``scan_out``       26.841 / 26.839  0.813 / 0.813    28.652 / 28.651  0.220 / 0.220
+``scan_in``        27.039 / 27.039  0.504 / 0.504    28.799 / 28.799  0.119 / 0.119
+``scan_out``       26.812 / 26.810  0.754 / 0.754    28.646 / 28.644  0.207 / 0.207
 =================  ===============  ===============  ===============  ===============
 
 The models' checks at the inputs already hold the block's 5% derates, but
@@ -256,14 +258,14 @@ file of the stitching step of the same build.
 =====  ============  ======  ==================  ===================
 chain  clock         flops   ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  ============  ======  ==================  ===================
-0      ``core_clk``  1,073   659.41              895.85
-1      ``core_clk``  1,073   955.65              1,149.31
-2      ``core_clk``  1,073   1,158.97            1,234.87
-3      ``core_clk``  1,073   1,301.57            1,370.57
-4      ``core_clk``  1,073   3,305.33            3,568.91
-5      ``core_clk``  1,073   3,639.29            3,682.07
-6      ``core_clk``  1,073   3,805.35            3,868.37
-7      ``reg_clk``   82      1,332.85            1,380.69
+0      ``core_clk``  1,079   836.05              951.97
+1      ``core_clk``  1,079   1,077.09            1,085.83
+2      ``core_clk``  1,079   1,179.21            1,233.49
+3      ``core_clk``  1,080   1,303.41            1,389.89
+4      ``core_clk``  1,079   3,314.99            3,571.67
+5      ``core_clk``  1,079   3,606.63            3,719.33
+6      ``core_clk``  1,080   3,775.91            3,885.39
+7      ``reg_clk``   82      1,342.51            1,377.47
 =====  ============  ======  ==================  ===================
 
 To shift:
@@ -273,7 +275,7 @@ To shift:
 - Clock chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``, each at
   40 ns or slower. The two clocks need no relation to each other.
 - Give ``scan_in`` and take ``scan_out`` within the shift budgets of
-  10 ns. A pattern needs 1,073 shifts on ``core_clk`` and 82 on ``reg_clk``.
+  10 ns. A pattern needs 1,080 shifts on ``core_clk`` and 82 on ``reg_clk``.
 - The clock gates pass the clock while ``scan_en`` is high, so every chain
   shifts whatever the gates' enables hold.
 
@@ -281,9 +283,9 @@ Capture runs with ``scan_en`` low and is timed as ``func`` mode. No test
 patterns have been generated.
 
 Both modes hold ``scan_en`` by case analysis, so neither times the net
-itself. It reaches the scan enable of all 7,593 scan flops and the test
-enable of all 47 clock gates through a tree of 994 buffers and inverters,
-up to 30 in series. ``make check_scan_enable`` times it in a ``shift``
+itself. It reaches the scan enable of all 7,637 scan flops and the test
+enable of all 47 clock gates through a tree of 1,392 buffers and inverters,
+up to 28 in series. ``make check_scan_enable`` times it in a ``shift``
 session of its own with the case analysis removed and the shift input
 budget of 5.3 ns after the mean clock arrival. The table gives the
 figures of the final layout, with its parasitics of each corner.
@@ -291,18 +293,18 @@ figures of the final layout, with its parasitics of each corner.
 ==========================================  ============  ============
 ``scan_en``, from the shift edge            ss_100C_1v60  ff_n40C_1v95
 ==========================================  ============  ============
-delay from the pin to the last pin          10.796 ns     3.808 ns
-latest arrival, budget included             16.096 ns     9.108 ns
-capture edge needed after that shift edge   17.710 ns     9.916 ns
-hold, ``scan_en`` changing at the edge      +1.510 ns     +0.502 ns
+delay from the pin to the last pin          7.417 ns      2.736 ns
+latest arrival, budget included             12.717 ns     8.036 ns
+capture edge needed after that shift edge   14.586 ns     8.884 ns
+hold, ``scan_en`` changing at the edge      +1.471 ns     +0.469 ns
 ==========================================  ============  ============
 
 The capture edge is needed latest at the test enable of the clock gate
-``u_sample_buffer.sbuf1.u_port0_gate``, at both corners. Every gate is clocked
+``u_detector.g_entry[9].u_gate``, at both corners. Every gate is clocked
 ahead of the registers, so its test enable must settle earlier. The tester
 must therefore leave one whole shift period (40 ns) between the last shift
 edge and the capture edge, and one between the capture edge and the next
-shift edge. That leaves 22.3 ns to spare at ss. A capture edge one functional
+shift edge. That leaves 25.4 ns to spare at ss. A capture edge one functional
 period (13.33 ns) after the last shift edge would be too early at ss.
 ``scan_en`` may change at the shift edge itself. The check fails if the
 needed edge lies beyond one shift period.
@@ -322,10 +324,10 @@ are given below, for a rising and a falling ``scan_en``.
 arc of ``scan_en`` (ns)        ss_100C_1v60     ff_n40C_1v95
                                rise / fall      rise / fall
 =============================  ===============  ===============
-setup to ``core_clk`` rising   8.072 / 7.646    2.832 / 2.662
-hold to ``core_clk`` rising    1.852 / 1.932    0.685 / 0.659
-setup to ``reg_clk`` rising    6.406 / 6.297    2.247 / 2.127
-hold to ``reg_clk`` rising     -3.630 / -3.408  -1.267 / -1.157
+setup to ``core_clk`` rising   4.761 / 4.850    1.751 / 1.718
+hold to ``core_clk`` rising    2.045 / 2.089    0.763 / 0.738
+setup to ``reg_clk`` rising    4.902 / 5.298    1.770 / 1.781
+hold to ``reg_clk`` rising     -3.382 / -3.489  -1.205 / -1.212
 =============================  ===============  ===============
 
 The read-back times each scan model in a top level as the check times the
@@ -333,17 +335,17 @@ netlist, with a ``sky130_fd_sc_hd__buf_4`` on every input and the 5.3 ns
 budget counted from the check's own reference registers. It must give the
 check's needed capture edge and hold slack of each clock within 20 ps, and
 ``make views`` fails when it doesn't or when an arc is missing. The figures
-come from ``make views`` in the record sign-off run of release 1.2 (revision
-``c8d95fc``).
+come from ``make views`` in the record sign-off run of release 1.2.1
+(revision ``6f29660``).
 
 ==========================  ===============  ===============
 ``scan_en`` (ns)            ss_100C_1v60     ff_n40C_1v95
                             check / model    check / model
 ==========================  ===============  ===============
-capture edge, ``core_clk``  17.710 / 17.708  9.916 / 9.916
-capture edge, ``reg_clk``   12.518 / 12.516  8.103 / 8.103
-hold slack, ``core_clk``    1.510 / 1.508    0.502 / 0.502
-hold slack, ``reg_clk``     3.624 / 3.621    1.215 / 1.214
+capture edge, ``core_clk``  14.586 / 14.585  8.884 / 8.884
+capture edge, ``reg_clk``   11.759 / 11.758  7.761 / 7.761
+hold slack, ``core_clk``    1.471 / 1.470    0.469 / 0.469
+hold slack, ``reg_clk``     4.005 / 4.004    1.400 / 1.400
 ==========================  ===============  ===============
 
 ``test_mode`` has no arc in any model. It must be high from before the
@@ -367,10 +369,10 @@ the block's met4 straps and met1 rails and the SRAMs' ``vccd1`` and
 
 The chip must join every strap at both its west and its east end, on met5
 and at the strap's own y. Sign-off fed both ends of every strap. With
-5 mW assumed for each active SRAM, the record sign-off run of release 1.2
-(revision ``c8d95fc``) read a static drop of 0.309% on ``VGND`` and 0.305% on
-``VPWR`` (5.56 mV, worst at ``prev``) against the 3% limit. The same run
-gives 62.3 mW for the block on the workload at tt, 37.3 mW of it in the
+5 mW assumed for each active SRAM, the record sign-off run of release 1.2.1
+(revision ``6f29660``) read a static drop of 0.314% on ``VGND`` and 0.310% on
+``VPWR`` (5.65 mV, worst at ``prev``) against the 3% limit. The same run
+gives 63.0 mW for the block on the workload at tt, 37.3 mW of it in the
 SRAMs, of which 35 mW is the specification's fixed estimate of 5 mW for each
 (run record "Power on the workload"). The chip's own drop up to the
 strap ends adds to the block's drop.
@@ -405,7 +407,7 @@ extraction rules. The parasitics are extracted from the final DEF as
 sign-off extracts its own, with the kit's resistance for each cut layer
 (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohms a cut). They are
 copies of the final stage's SPEF files. In the record sign-off run of
-release 1.2 (revision ``c8d95fc``) they were the same files as sign-off's
+release 1.2.1 (revision ``6f29660``) they were the same files as sign-off's
 parasitics but for the date line, as on the layout of 1.0 (run record
 "Hand-off views").
 
@@ -464,35 +466,42 @@ instead.
 
 With a ``sky130_fd_sc_hd__buf_4`` added on every input but the clock pins,
 as the block was closed, the netlist, parasitics and standalone constraints
-give the final stage's worst setup and hold within 20.1 ps in both modes
-at both corners. The largest gap is 20.1 ps of setup in ``func`` at ff
-(5.045 ns against 5.066 ns), on the read of ``prof2a`` into
-``u_energy.prof2_word[16]``. That path starts on the falling clock edge and
+give the final stage's worst setup and hold within 18.2 ps in both modes
+at both corners. The largest gap is 18.2 ps of setup in ``func`` at ff
+(5.130 ns against 5.148 ns), on the read of ``prof2a`` into
+``u_energy.prof2_word[9]``. That path starts on the falling clock edge and
 ends on the rising one. The final stage, like sign-off, drives ``core_clk``
 with a ``buf_4``, whose delay differs between the two edges, where the
 standalone files give the clock pins a sharp edge. The worst endpoints are
-the same but for hold at ff, in both modes. There the final stage reads
-0.099 ns at ``reg_addr`` into the register port, where the standalone files
-read 0.115 ns, mostly because the final stage's ``buf_4`` on ``reg_clk`` is
-derated early at the reference register and late at the capture register.
-The standalone files' worst hold at ff is 0.109 ns, on the scan-chain link
-from ``u_correlator.line[5][23]`` into
-``u_correlator.g_lane[12].u_lane.product_q[6]``, and the final stage reads
-the same on that path. The largest gap to this run's sign-off report is the
-same 20.1 ps of setup in ``func`` at ff, within the 25 ps that ``make
-signoff`` allows for the clock pin's edge.
+the same in both modes at both corners. Hold at ff reads 0.096 ns in the
+final stage at ``reg_wdata`` into the register port, where the standalone
+files read 0.104 ns, mostly because the final stage's ``buf_4`` on
+``reg_clk`` is derated early at the reference register and late at the
+capture register.
+
+In this run the views and the final stage timed the inputs of a gate that
+carry one signal as switching together, which sign-off does not, and read
+1.613 ns of setup in ``func`` at ss, into
+``u_correlator.g_lane[22].u_lane.sum_i[15]``, where sign-off reads 1.657 ns,
+into the same accumulator bit of ``g_lane[1]``. ``make signoff`` stopped on
+the final stage's comparison with the report (exit status 2, 43.3 ps against
+the 20 ps allowed). From revision ``5857f1d`` the final stage and the views
+time each input on its own. On the same layout the views of that revision
+differ from this run's only there: they read 1.656 ns on the path of
+``g_lane[1]``, and every figure lies within 18.0 ps of this run's sign-off
+report.
 
 Estimates and open items
 ------------------------
 
 - Paths into and out of the SRAMs rest on the SRAM's typical-only Liberty
   with a 10% derate, so the block's figures for those paths are estimates.
-  The worst setup path at ss (slack 1.050 ns in ``func``, which sets the
-  models' least period of 12.283 ns) runs between registers of the STTD
-  separator. The worst hold at ff is 0.099 ns with ``buf_4`` drivers, as
-  the final stage reads it, at ``reg_addr`` into the register port, or
-  0.084 ns with a sharp edge at the inputs, at ``reg_wdata`` into the
-  register port. The port figures above don't depend on the SRAM either.
+  The worst setup path at ss (slack 1.657 ns in ``func``, which sets the
+  models' least period of 11.677 ns in the views of ``5857f1d``) runs
+  between registers of a correlator lane. The worst hold at ff is 0.096 ns
+  with ``buf_4`` drivers, as the final stage reads it, at ``reg_wdata`` into
+  the register port, or 0.072 ns on the same path with a sharp edge at the
+  inputs. The port figures above don't depend on the SRAM either.
 - The drop figure assumes 5 mW for each active SRAM, which is an estimate,
   because the SRAM has no characterized power.
 - The power figure is an estimate as well. It is a fixed 5 mW for each SRAM
