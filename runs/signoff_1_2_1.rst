@@ -96,7 +96,8 @@ through the core's read multiplexer, which now decodes the core's own copy
 of the address. Power rose from 62.34 to 63.02 mW, 0.58 mW
 of it in the clock and the registers, with the copies of the held fields
 and the clock-margin stage's buffers. The testbench figure was read with a
-coverage and mutant run and a testbench helper run on the machine.
+coverage and mutant run and testbench runs of a later revision on the
+machine.
 
 Mutants
 -------
