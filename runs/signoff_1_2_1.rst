@@ -93,9 +93,10 @@ The worst setup path at ss runs inside correlator lane 1's accumulator. The
 shift mode's setup slack at ss rose from +1.193 ns in 1.2 to +10.963 ns.
 Its worst path in 1.2 was the read from the register port's held address
 through the core's read multiplexer, which now decodes the core's own copy
-of the address. Power rose from 62.34 to 63.02 mW, 0.58 mW
-of it in the clock and the registers, with the copies of the held fields
-and the clock-margin stage's buffers. The testbench figure was read with a
+of the address. Power rose from 62.34 to 63.02 mW. The run's timer gives
+7.74 mW to the clock and 12.35 mW to the registers, which hold the core's
+new copies of the held fields. The split of 1.2's figure by group was not
+read, so the rise is not divided among them. The testbench figure was read with a
 coverage and mutant run and testbench runs of a later revision on the
 machine.
 
