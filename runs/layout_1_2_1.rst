@@ -39,9 +39,10 @@ A port reset falling that long before the core edge of a write could
 therefore have written part of a register. ``26ac1c2`` decides an access
 into one flop and performs it at the next edge from the core's own copy of
 the held fields, and holds back the acknowledge while the core-side reset is
-on. On run 12 the same search from ``reg_rst_n`` reaches, inside the register
-file, only the D pins of that flop and of the acknowledge, and a scan input
-of the read-data register that ``scan_en`` holds off.
+on. On run 12 the same search from ``reg_rst_n``, with ``scan_en`` also held
+at 0, reaches inside the register file only the D pins of that flop and of
+the acknowledge, the scan input of a read-data flop, and one input of an
+and-or gate whose other input of the same term is held constant.
 
 Trial C laid out ``26ac1c2`` and stopped at the final global route, on one
 gcell one track over at prev's west corner. The router's own table for that
