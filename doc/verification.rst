@@ -37,6 +37,7 @@ run               content
                   end, and a late strobe
 ``strobe``        an early strobe, a strobe on the second sample of a chip, no
                   strobe after a core reset, then strobes on consecutive samples
+                  and a stuck line that takes ``REALIGNS`` to saturation
 ``reset_core``    core reset alone in mid-traffic and in mid-report, at 6 cycles,
                   with accesses and samples right after the release, a strobe at
                   edge 2 and at edge 3 after a release, and a read and a write
@@ -129,6 +130,19 @@ first pair has been taken. With the stuck line paused after its sixth strobe,
 chips of its first symbol. The RTL that started symbols on the status bit
 fails this read with ``strobe tail: no symbol within 511 chips of the last
 strobe: register 15 reads 000010f0, expected 00000000 under mask ffffffff``.
+
+The tail ends with a stuck line that takes ``REALIGNS`` to saturation. Its
+samples come exactly 9 cycles apart, the minimum spacing, to keep the run
+short. After 65,512 strobes and the sample that completes the last one's word,
+``REALIGNS`` must read 0xFFFE. It must read 0xFFFF after one more strobe and
+still 0xFFFF after three more, and ``STATUS.aligned`` must then be 1. The
+bench without this part passes ``strobe`` on two edited copies of the
+sequencer, and with it both fail. The copy whose count stops at 0xFFFE instead
+of 0xFFFF fails with ``strobe tail: strobe that saturates REALIGNS: register
+12 reads 0000fffe, expected 0000ffff under mask ffffffff`` and the same values
+after the three further strobes. The copy without the saturation test, whose
+count wraps, fails with ``strobe tail: 3 strobes after saturation: register 12
+reads 00000002, expected 0000ffff under mask ffffffff``.
 
 In the ``reset_reg`` tail a ``THRESHOLD`` write is acknowledged, and
 ``core_clk`` is held low from the edge at which the host sees ``reg_ack``. The
@@ -263,8 +277,12 @@ Run time
 
 The sign-off command adds up the CPU seconds that each run prints and notes a
 total over 40 s, because its gate-level and mutant checks repeat the runs many
-times. The twelve cases cover 2.52 million core cycles, of which ``frames``
-takes 1.57 million (62%), so ``frames`` decides most of the total.
+times. The twelve runs cover 3.11 million core cycles, of which ``frames``
+takes 1.57 million (50%) and ``strobe`` 0.68 million. The stuck line that
+takes ``REALIGNS`` to saturation gives ``strobe`` 589,781 of its cycles.
+On the ``make bench`` build it raised that run's callgrind count
+from 2,481 to 19,366 million instructions. Its CPU time rose from 0.62 to
+0.76 s before to 3.68 to 4.37 s after, in three runs each on a shared machine.
 
 The simulator evaluates every trigger of the design in each of its scheduling
 rounds, and it runs several rounds in every time step, at each edge of either
@@ -497,6 +515,10 @@ Not checked
   compared, because an unknown value is an arbitrary one in two-state
   simulation. The model's window ends at the falling edge, 3 ns before the
   kit's.
+- ``DROPS`` is never taken to saturation. That needs 65,535 dropped reports,
+  at least one dwell of two symbols (10,000 cycles) apart, or about 655
+  million cycles. A fault in its saturation test would pass the bench, as one
+  in that of ``REALIGNS`` did before the stuck line reached 0xFFFF.
 - No strobe follows an in-line strobe on the next sample, and no strobe
   discards the half word of an in-line one. The next frame wrap after the
   ``strobe`` case is 38,400 chips away, about 750,000 cycles, which would add
