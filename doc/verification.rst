@@ -373,7 +373,9 @@ the directed tails of ``strobe`` and ``reset_reg``, read 20.9 s (``frames``
 release run 16.2 s (``frames`` 10.3 s) alone on it. The record run of
 release 1.2.1, with the held synchronized write in ``reset_reg``, read 23.5 s
 (``frames`` 14.5 s) with a coverage and mutant run and testbench runs of a
-later revision beside it.
+later revision beside it. The whole sign-off run of ``7fa9867``, with the
+stuck line to ``REALIGNS`` saturation, read 24.5 s (``frames`` 12.7 s,
+``strobe`` 4.9 s) alone on the machine.
 
 The sign-off command builds the bench with fixed options (``-O1``,
 ``--x-assign unique``, ``--x-initial unique``, one thread, four output
@@ -406,8 +408,9 @@ mutants over all modules            28 of 30           26
 mutants in control logic            17 of 20           14
 ==================================  =================  =========
 
-The figures are from a coverage and mutant run of the sign-off command on
-revision ``6e77754``, with 862 of 862 lines and 361 of 363 branches. The
+The figures are from the whole sign-off run of revision ``7fa9867``, with
+862 of 862 lines and 361 of 363 branches, as in a coverage and mutant run of
+revision ``6e77754`` before the ``REALIGNS`` saturation check. The
 record sign-off run of release 1.2.1 (revision ``6f29660``, before the
 ``reset_core`` check of a request held through a core reset) had the same
 coverage and 27 of 30 mutants. The draw of mutants follows the RTL. Release
