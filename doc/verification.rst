@@ -522,6 +522,9 @@ Not checked
   at least one dwell of two symbols (10,000 cycles) apart, or about 655
   million cycles. A fault in its saturation test would pass the bench, as one
   in that of ``REALIGNS`` did before the stuck line reached 0xFFFF.
+- No run was counted for a wrap of ``DWELLS`` or of the report's 8-bit dwell
+  index, and no case was traced for a profile sum of exactly 2^32 - 1
+  against one of 2^32, although ``window`` expects saturated profile values.
 - No strobe follows an in-line strobe on the next sample, and no strobe
   discards the half word of an in-line one. The next frame wrap after the
   ``strobe`` case is 38,400 chips away, about 750,000 cycles, which would add
